@@ -387,7 +387,9 @@ The decoder takes the first 15 bits of the lane's substream as a value P. The
 code length is the smallest L whose ``LIMIT`` is above P. The index is
 ``(P >> (15 - L)) + OFFSET`` modulo 256, and L bits are consumed. When no
 length matches, 15 bits are consumed, the index is 0 and ``MALFORMED_CODE``
-is set. The flat 8-bit code is a table with one entry, L = 8, ``LIMIT`` =
+is set. The low 15 - L bits of the ``LIMIT`` of length L must be 0, as they
+are in every canonical code, because bits of P that have not yet arrived are
+compared as zero. The flat 8-bit code is a table with one entry, L = 8, ``LIMIT`` =
 0x8000 and ``OFFSET`` = 0.
 
 Group word (32 bits, two in each ``GROUP`` link word):
@@ -421,8 +423,10 @@ For each slice, a layer's words arrive in this order:
 #. its code-table, codebook and residual words, in any order among themselves;
 #. its group and lane words, in the order of their first use by a weight
    beat. A lane word is first used by the beat whose index begins in it, and a
-   group link word by the first beat of its group 2m. Words first used by the
-   same beat come group word first, then lanes in ascending order.
+   group link word by the first beat of its group 2m. The last word of a lane
+   can hold only the end of the lane's final code, and it is first used by
+   that code's beat. Words first used by the same beat come group word first,
+   then lanes in ascending order.
 
 Lane and group words beyond what the layer uses are dropped without an error.
 A lane word that arrives after its lane has decoded every index of the layer

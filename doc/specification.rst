@@ -1,0 +1,612 @@
+Specification
+=============
+
+The weight-stream decoder turns the NPU's compressed weight stream into FP8
+weight beats for eight MAC clusters. A 512-bit AXI4-Stream enters on the west
+edge, and a central spine splits it onto eight 64-bit links, one for each
+slice. A slice decodes one prefix-coded index substream per lane, looks the
+indices up in a codebook of 8-element E4M3 vectors, adds the group's residual
+vector, attaches the group's E8M0 scale and sends one beat of eight weights
+per lane to its MAC cluster. The kit is ASAP7 and the core clock is 1.219 GHz
+(820 ps). Figures are at SS (0.63 V, 100 C) unless stated.
+
+Ports, tags, word formats, error bits, the APB map and the PLL pins are fixed
+in the document *Interface*. This specification refers to its sections by
+title and does not repeat its tables.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - slice, hard partition
+     - ``wdec_slice``
+     - ``u_slice_0`` to ``u_slice_7``
+     - 36,000
+     - 4 ``fakeram7_128x64``, 2 ``fakeram7_256x32``
+   * - top
+     - ``wdec_top``
+     -
+     - 28,000 of its own
+     - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
+
+The sizing parameter is ``LANES`` of ``wdec_slice``, 4 as planned, and 2 or 6
+accepted, because two lanes share a codebook copy. The weight bus is
+64 x ``LANES`` + 8 bits wide, 264 at four lanes, and the design holds 48 SRAMs.
+Slices 0 to 3 form the south row from west to east and are placed R0. Slices 4
+to 7 form the north row and are placed MX, so every weight bus faces its MAC
+cluster.
+
+Spine
+-----
+
+Every link has exactly three register stages in the spine, so the spine's part
+of the latency is the same for every slice.
+
+- T1, the stream input register at the west end, is a two-entry skid buffer
+  with a registered ``s_axis_tready``.
+- T2, the splitter and codebook loader, stands about midway between T1 and
+  the edge stations. Each link has a FIFO here, and a beat is accepted when
+  every link that it carries a non-empty word for has room. The ready return
+  from T3 to the FIFO is registered, since no hop may be longer than about
+  300 um, and a credit scheme keeps one word a cycle on every link.
+- T3, the edge station of each link, sits at its slice's pins. Its outputs
+  are flops, and it uses ``lnk_ready``, itself a flop in the slice, directly as
+  its load enable. Re-registering ready there would leave three words in flight
+  after the slice stops, one more than the slice's skid buffer holds.
+
+A broadcast beat (eight ``CODEBOOK`` tags) is expanded at T2 onto all eight
+links, one vector a cycle, and ``s_axis_tready`` is low for the seven extra
+cycles.
+
+The APB register file sits at the east end on ``apb_pclk``. APB never waits on
+the core clock. Core status reaches it through synchronizers, and the status
+counters of each slice (beats sent, conflict stall cycles) and ``LAYERS`` are
+kept in the core domain as binary counters with a registered Gray-coded copy,
+which the APB domain synchronizes and converts back. A read therefore returns
+a value that the counter held, even across a carry. The sticky error bits are
+synchronized bit by bit. The clock and reset control sits beside the PLL, and
+the partial-sum repeaters are spread along the spine.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work in that cycle
+   * - S1
+     - link input
+     - capture the link word in a skid buffer of two entries
+   * - S2
+     - router
+     - steer by tag to a lane buffer, the codebook, a group page, the residual
+       table or the layer registers
+   * - S3
+     - prefix decoder, one a lane
+     - one index a cycle from the lane's bit buffer
+   * - S4
+     - conflict scheduler, one a copy
+     - pick up to one even and one odd read for the copy from the windows of
+       its two lanes
+   * - S5
+     - codebook, one copy for two lanes
+     - macro read, parity bank select, read register
+   * - S6
+     - reorder and align
+     - restore each lane's index order and wait until every lane holds its
+       next vector
+   * - S7, S8
+     - dequantizer
+     - E4M3 residual add in two stages, with the group's scale alongside
+   * - S9
+     - weight bus
+     - pack ``LANES`` x 8 weights and the scale into ``wt_data``, send if a
+       credit is held
+
+Each stage takes at least one cycle. The slice has at most 10 register stages
+from its link register to its weight-bus register, and the table above plans
+nine.
+
+Prefix decoder
+~~~~~~~~~~~~~~
+
+The loop that peeks 15 bits, compares them against the 15 limits, picks the
+length and shifts the bit buffer by it closes in one cycle. The bit buffer is
+refilled from the lane's word buffer outside that loop. The decode rule is in
+*Interface*, section "Link and stream format".
+
+A code is taken as soon as its length L is known and the buffer holds at least
+L valid bits. Bits not yet received are read as zero, which gives the same
+length as the full window as long as every ``LIMIT`` of length L has its low
+15 - L bits at zero. Every table built as below has this property. A table
+that breaks it can decode differently depending on when the next word
+arrives, and its outcome is undefined. A malformed code is taken only once
+15 bits are valid.
+
+Each lane decodes exactly ``BEATS`` indices in a layer. Once it has, the rest
+of its buffer and every later lane word of the layer are dropped.
+
+Conflict scheduler and codebook
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one port, so a copy serves one even and one odd index a cycle.
+Issuing only the two lane heads gives well under the required rate, so each
+lane has a reorder buffer of W entries, filled in order by its decoder, and the
+scheduler issues out of order among them. For each bank it takes the oldest
+waiting entry of either lane, alternating between the lanes on a tie.
+``stat_stall`` is high in every cycle in which an entry was held back because
+its bank was taken.
+
+We set W = 10 at four and at six lanes. The cycle model gives 7.47 weights per
+lane per cycle at four lanes and 7.42 at six, against an aim of 7.4 that leaves
+margin over the required 7. W = 8 gives 7.35 at four lanes. The run record
+*Scheduler window* has the table and the method.
+
+The codebook copy holds 256 vectors of 64 bits, split by index parity into an
+even and an odd 128x64 macro, addressed by ``index[7:1]``. The read cycle
+carries the macro access, its wire and the parity bank mux, so the read
+register sits beside the two macros of its copy. A ``CODEBOOK`` word is
+written into every copy at the codebook write address.
+
+Group-parameter fetch
+~~~~~~~~~~~~~~~~~~~~~
+
+Two 256x32 macros form a ping-pong of pages of 256 group words. Group g is
+word g mod 256 of page g div 256, and page p lives in macro p mod 2. The reader
+takes one word per group a few cycles ahead of the group's first beat, and a
+page is free for the next load once the reader has finished it, so a layer can
+have any number of groups. A group word that is not yet loaded stalls the
+beat, and a load into a page that is still being read waits, holding the link.
+A ``GROUP`` link word carries two group words, the even group in the low half.
+Link words beyond the layer's group count are dropped without an error.
+
+Dequantizer and weight bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual table holds 16 entries of eight E4M3 values in flops. The group
+word selects the entry and carries the scale. Each weight is the codebook
+element plus the residual element, rounded and saturated as the next section
+states, in two stages (S7, S8). The weight-bus register (S9) drives
+``wt_data`` and ``wt_valid`` straight from flops, and the credit counter
+follows *Interface*, section "Weight bus".
+
+E4M3 add and E8M0 scale
+-----------------------
+
+Weights and residuals are E4M3 as the OCP 8-bit floating point specification
+(OFP8) defines it in its section on the E4M3 encoding (bias 7, no infinities,
+NaN as S.1111.111, largest finite magnitude 448, subnormals with exponent
+field 0). The dequantizer forms the exact sum of the two values, rounds it to
+the nearest E4M3 value with ties to the even mantissa, and then limits the
+magnitude to 448 with the sign kept. No sum can round to zero unless it is
+exactly zero, because every E4M3 value is a multiple of 2\ :sup:`-9`.
+
+- A NaN in either input gives 0x7F.
+- An exact zero sum gives +0 (0x00), except that -0 plus -0 gives -0 (0x80).
+- Sums above 448 in magnitude give 0x7E or 0xFE, because the add saturates
+  and never produces NaN from finite inputs.
+
+The scale is E8M0, the scale data type of the OCP Microscaling Formats (MX)
+specification (a power of two, 2 to the field minus 127, with 0xFF as NaN). It
+is attached to the beat in
+``wt_data[64 x LANES + 7 : 64 x LANES]`` unchanged, and the MAC cluster
+applies it. The decoder does not interpret it, so the NaN scale 0xFF passes
+through like any other value.
+
+Code table
+----------
+
+The codebook is loaded in canonical order, so the symbol of a code is its
+codebook index. The encoder builds the canonical code from the code length
+of each index, with lengths that never fall as the index rises:
+
+- n\ :sub:`L` is the number of indices of length L, and b\ :sub:`L` the number
+  of indices shorter than L;
+- the first code of length L is c\ :sub:`L` = (c\ :sub:`L-1` + n\ :sub:`L-1`)
+  x 2, with c\ :sub:`1` = 0;
+- ``LIMIT`` of length L is (c\ :sub:`L` + n\ :sub:`L`) x 2\ :sup:`15-L`, and
+  ``OFFSET`` is (b\ :sub:`L` - c\ :sub:`L`) mod 256.
+
+One ``CODE`` word is sent for each length in use. Lengths without a word keep
+the ``LIMIT`` of 0 that the header leaves, so they never match. The lengths
+must meet the Kraft inequality. A complete code has a ``LIMIT`` of 0x8000 at
+its longest length, and an incomplete code leaves windows above its last
+limit malformed. The flat 8-bit code is one entry (L = 8, ``LIMIT`` = 0x8000,
+``OFFSET`` = 0), and uniformly random indices use it.
+
+Layers
+------
+
+A layer is a header, a setup phase and a data phase.
+
+#. The header (tag ``HEADER``) ends the previous layer. The router holds it
+   until every lane of the previous layer has either decoded all its indices
+   or is starved, that is, holds no complete code and has no word queued, and
+   until every beat that can still complete has been sent. Beats that can no
+   longer complete are dropped, and ``TRUNCATED_LAYER`` is set when fewer than
+   ``BEATS`` beats of the layer were sent. The header then clears the code
+   table, empties the lane buffers and the group pages, and sets the codebook
+   and residual write addresses to 0. It does not clear the codebook or the
+   residual table, so a layer can reuse them.
+#. In the setup phase, ``CODE``, ``CODEBOOK`` and ``RESIDUAL`` words are
+   written in arrival order. Codebook addresses run 0 to 255 and residual
+   entries 0 to 15, both wrapping.
+#. The first ``GROUP`` or lane word of the layer (for a lane that the slice
+   has) starts the data phase, even when that word itself is dropped as
+   unused. From then on a ``CODE``, ``CODEBOOK`` or ``RESIDUAL`` word is dropped
+   and sets ``ORDER``.
+
+After reset a slice is in the setup phase of an empty layer (``BEATS`` = 0)
+with a cleared code table, so every lane and group word is dropped until the
+first header. The codebook and residual contents are unknown after reset.
+
+A word with an unknown tag, including a lane tag beyond ``LANES``, is dropped
+and sets ``UNKNOWN_TAG`` without changing the phase. The spine never sends
+``EMPTY`` on a link, and a slice that receives it drops it without an error.
+A lane sets ``MALFORMED_CODE`` when it decodes a malformed code among its
+``BEATS`` indices.
+
+Order of words and lane buffers
+-------------------------------
+
+Group and lane words of a layer arrive in the order of their first use by a
+weight beat, as *Interface*, section "Order of words within a layer" states.
+A lane word in which no index begins (the last word of a lane whose final code
+runs into it) is first used by the beat of that code. Within one beat the
+group word comes first, then the lanes in ascending order.
+
+Every lane buffer (word buffer and bit buffer together) must hold two 64-bit
+words, the word in decode and one more. Less than that deadlocks, and more
+buys rate only. The argument follows.
+
+- Let beat b be the oldest beat not yet sent. In each lane the code of index
+  b has at most 15 bits, so it lies in the word it begins in, first used by
+  beat b or earlier, and at most in the next word. The index b + 1 begins in
+  that next word, because the rest of one code cannot fill 64 bits, so the
+  next word is first used by beat b + 1 (or by beat b, when it holds no start).
+- By the order rule, every word that arrives ahead of a word needed by beat b
+  is first used by beat b + 1 or earlier. In any lane, the words first used by
+  beats up to b + 1 that are not yet consumed are at most the word holding the
+  start of index b and the word holding the start of index b + 1.
+- So with two words a lane the router never stalls on a lane word that arrives
+  ahead of a word that beat b needs, and beat b is always sent. With one word,
+  an index that straddles two words never has both.
+
+The group pages follow the same order. The ``GROUP`` word of groups 2m and
+2m + 1 is first used by the first beat of group 2m. When it belongs to page
+p >= 2, it waits for page p - 2 to be finished, whose beats are all earlier
+and need only words ahead of it. If the group words of a layer came ahead of
+its lane words instead, a word of page 2 would wait for page 0 while the lane
+words of page 0's beats stood behind it.
+
+The reference model checks both points. Its buffer simulation feeds every
+layer of the test cases, in order, through lane buffers of two words with lanes
+strictly in lockstep and a page freed only after the last beat of its last
+group. Every layer completes. With one-word buffers each layer whose codes
+straddle words stops, and a layer of 600 groups with its group words sent first
+stops at beat 0 for any buffer depth.
+
+Latency
+-------
+
+Latency is the number of core clock cycles from the edge at which ``s_axis``
+accepts the first beat that carries a word for a weight beat to the edge after
+which that beat's ``wt_valid`` is high at the top edge. It is measured at the
+farthest slice, without bank conflicts or back-pressure, and the limit is 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles at four lanes
+   * - spine, T1 to the slice's link register (three register stages)
+     - 3
+   * - gather, one word a beat for each slice, lanes 0 to ``LANES`` - 1
+     - ``LANES`` - 1 = 3
+   * - slice, link register to weight-bus register (at most 10 register stages)
+     - at most 9
+   * - total
+     - at most 15
+
+The weight bus leaves the slice from its register and crosses the top without
+a register. The first beat of an even-numbered group also needs its
+``GROUP`` word, which the order rule puts one beat ahead of lane 0. For that
+beat the gather is ``LANES`` cycles, so the planned nine slice stages give 15
+and a tenth stage reaches the limit of 16. The directed latency test measures
+beat 0 of a layer, which is such a beat. At six lanes the gather takes two
+cycles more, so that size needs the slice at eight register stages to stay
+within 16 on every beat.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - codebook load against codebook reads
+     - the header drains every read of the old layer before the first codebook
+       write, so no read sees a partly loaded codebook
+   * - group page swap against the next page still loading, and a load into a
+       page still being read
+     - the beat waits for a group word that is not yet loaded, and the load
+       waits, holding the link, until the reader has finished the page
+   * - residual writes against reads of the running group
+     - writes happen only in the setup phase, after the header's drain, and a
+       later ``RESIDUAL`` word is dropped with ``ORDER``
+   * - a credit returned in the same cycle as a send
+     - the count is unchanged
+   * - an APB write against a core update of a counter or status bit
+     - the counters and status are read-only, so the write is refused with
+       ``apb_pslverr`` and changes nothing
+   * - lanes whose substreams end at different times
+     - a beat leaves only when every lane holds its index, a lane that has
+       decoded all its indices drops its later words, and the next header
+       waits for every lane
+   * - a core reset while a MAC cluster holds beats, and a credit in the first
+       cycle after reset
+     - the clusters take the same core reset from ``core_rst_n_out``, so both
+       ends restart together with the counter at 8, and a credit that arrives
+       in the first cycle after reset is dropped and sets ``CREDIT_OVERFLOW``
+   * - a divider write around the PLL's release
+     - refused unless ``RUN`` is 0 and ``HELD_IN_RESET`` reads 1, and
+       ``HELD_IN_RESET`` falls a full reference cycle before the release, so no
+       write can be accepted after it
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - ``u_pll`` output pin
+     - 0.820 ns
+     - spine datapath, every slice, forwarded clocks
+   * - ``apb_clk``
+     - port ``apb_pclk``
+     - 5.0 ns
+     - APB register file
+   * - ``ref_clk``
+     - port ``pll_ref_clk``
+     - 26.042 ns
+     - PLL reference and its reset sequencer
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10.0 ns
+     - every flop in ``shift``
+
+APB and the reference are asynchronous to the core. Setup uncertainty is 25 ps,
+PLL jitter included, and hold uncertainty 8 ps on every clock. Crossings and
+asynchronous inputs are bounded by a maximum delay of 0.82 ns.
+
+There are two modes. In ``func`` the first three clocks run. In ``shift``,
+``scan_mode`` and ``scan_en`` are 1 and a clock mux ahead of each of the three
+trees selects ``scan_clk``. A slice has the single clock pin ``clk`` in both
+modes.
+
+The core clock path is the PLL output, one buffer, the scan mux, the tap of
+the lock synchronizer, a clock gate that opens on synchronized lock with
+``scan_mode`` as its test enable, then the tree. The PLL output drives only
+that buffer, because it is specified for at most 20 fF. The lock synchronizer
+is cleared asynchronously by the PLL's reset input, so it never reads a lock
+from before a reset, and in ``shift`` it is clocked by ``scan_clk`` like every
+other flop.
+
+The core clock leaves the block on ``fabric_clk`` (west), ``mac_clk_south``
+and ``mac_clk_north``, taken after the clock gate. Each is balanced to the mean
+clock arrival of the port registers of its interface, and the memory fabric's
+stream registers and the MAC clusters run from them. The stream and weight-bus
+budgets are therefore met against a clock that the neighbour really has, and
+the forwarded clocks stop and start with the core clock.
+
+The insertion delay from the PLL output to any core flop is at most 650 ps,
+flat, including a slice's own tree of about 250 ps. The top's tree drives each
+slice's ``clk`` pin earlier by the latency that the slice's timing view gives,
+so slice registers and spine registers see the same arrival. Without that the
+link's hold and ``lnk_ready``'s setup would lose the whole slice tree. The trunk
+keeps the port registers of one interface within 5% of the period of their
+mean arrival.
+
+Resets
+------
+
+``rst_n`` resets the core domain and the PLL control, and ``apb_presetn`` the
+APB domain only. Each is asserted asynchronously and released through a
+synchronizer in its own domain. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The asynchronous flops
+(reset synchronizers, the lock synchronizer, the PLL reset flop and the
+sequencer's status flop) stay off the scan chains. Every valid and ready
+output is forced low by its domain's synchronized reset, so no port accepts a
+transfer while the logic behind it is in reset.
+
+The core reset is asserted asynchronously while ``rst_n`` is low or the PLL
+reset flop is set with ``scan_mode`` at 0. It is released by a synchronizer on
+the gated core clock, that is, only a few edges after lock. ``core_rst_n_out``
+carries it, from a flop, to the MAC clusters and the fabric, and each slice's
+``rst_n`` comes from a flop of the top's reset tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+     - what keeps running
+   * - ``rst_n``
+     - sets the PLL reset flop at once, so the PLL stops and the core clock
+       with it, asserts the core reset and ``core_rst_n_out``, and resets
+       ``PLL_RUN`` and ``PLL_CFG``. After release the PLL stays in reset
+       until software sets ``RUN`` again.
+     - the APB domain, which keeps answering, and refuses writes to
+       ``PLL_RUN`` and ``PLL_CFG`` while its synchronized copy of ``rst_n`` is
+       asserted
+   * - ``apb_presetn``
+     - resets the APB domain's flops except ``PLL_RUN`` and ``PLL_CFG``, and
+       holds ``apb_pready`` low
+     - the PLL, the core and the traffic, whose counters keep counting
+   * - clearing ``RUN``
+     - the sequencer sets the PLL reset flop on ``ref_clk``, which asserts the
+       core reset and ``core_rst_n_out`` too. ``HELD_IN_RESET`` is set only
+       after the PLL reset is asserted.
+     - the APB domain
+
+Clearing ``RUN`` thus stops the core clock only while the core is in reset,
+and the core restarts from a clean state once the PLL locks again.
+
+PLL control
+-----------
+
+The PLL's divider and enable inputs change only while its reset input is
+asserted. The controls below keep that rule.
+
+- The PLL reset input is the OR of the sequencer's reset flop and
+  ``scan_mode``. ``rst_n`` sets that flop asynchronously, so the PLL is in
+  reset from the instant ``rst_n`` falls, at power-up and through the whole of
+  scan test.
+- Software starts the PLL by setting ``RUN``. The sequencer on ``ref_clk``
+  sees the synchronized request, keeps the PLL in reset for at least four
+  reference cycles, clears ``HELD_IN_RESET``, waits one full reference cycle and
+  then releases the PLL.
+- ``PLL_CFG`` writes are accepted only while ``RUN`` is 0 and
+  ``HELD_IN_RESET`` reads 1, and writes to ``PLL_RUN`` and ``PLL_CFG`` are
+  refused while the synchronized ``rst_n`` is asserted. The decision is made in
+  the APB domain with no crossing in it. Because ``HELD_IN_RESET`` falls a
+  reference cycle before the release, its synchronized copy is already 0 when
+  the PLL leaves reset.
+- The ``PLL_CFG`` fields drive the PLL's ``enable``, ``ref_div`` and
+  ``fb_div`` pins from APB-domain flops, which change only under these rules.
+
+The PLL runs from its own 0.7 V rail, ``VDD_PLL``, and shares ``VSS``. Its
+output is 1.219 GHz at ``REF_DIV`` = 4 and ``FB_DIV`` = 127 from the 38.4 MHz
+reference, with 10 ps of period jitter, and its lock output is asynchronous.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+We estimate the slice's cell area from its register count. At four lanes it
+holds about 7,000 flops (residual table, reorder buffers, lane buffers, the
+dequantizer and weight-bus registers, read registers), which are scan flops of
+0.36 um\ :sup:`2`, and about 29,000 other cells of 0.07 um\ :sup:`2` on
+average, so about 4,600 um\ :sup:`2` of cells. The macros add
+4 x 16.72 x 21.6 um = 1,445 um\ :sup:`2` and 2 x 8.36 x 42.0 um =
+702 um\ :sup:`2`, 2,147 um\ :sup:`2` in all. At 60% utilization, counting cells
+and macros over the core, the core is 6,750 / 0.6 = 11,250 um\ :sup:`2`, which
+a 2:1 rectangle gives as 150 x 75 um. The figure is re-derived at first
+synthesis.
+
+In its own frame (south row), the slice is laid out along its data flow.
+
+- Stream pins, ``clk``, ``rst_n``, scan and status pins are on the north
+  (spine) edge near the middle, with ``clk`` at the middle.
+- The weight bus is on the south edge, lane k in the k-th quarter and the
+  scale near the middle.
+- Lanes 0 and 1 and their codebook copy are in the west half, lanes 2 and 3
+  and theirs in the east half. Decoders are near the north edge, the
+  dequantizer and the weight-bus register near the south edge.
+- The group-parameter macros are near the middle, since the scale is common to
+  all lanes. Every fakeram has its pins on one edge, which faces the logic
+  that uses it.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - slice row
+     - 630 x 75 um
+     - four slices of 150 um and three channels of 10 um
+   * - channel between slices
+     - 10 um
+     - at most 12 um
+   * - spine
+     - 56 um tall
+     - PLL of 36 um plus its 6 um halo on both sides (48 um) and an 8 um
+       routing path past it
+   * - edge bands, north and south
+     - 5 um each
+     - port buffers of the weight buses and partial sums
+   * - end margins, west and east
+     - 2 um each
+     - stream and APB port buffers
+   * - top
+     - 634 x 216 um
+     - 630 + 2 x 2 by 75 + 56 + 75 + 2 x 5, a ratio of 2.9
+
+The PLL (48 x 36 um, pins on its west side) is placed at the east end of the
+spine with a 6 um cell-free halo and no routing below M8 over it.
+
+- Top pins. The stream is on the west edge. ``wt4`` to ``wt7``, ``psum_in``
+  and ``mac_clk_north`` are on the north edge, ``wt0`` to ``wt3``,
+  ``psum_out`` and ``mac_clk_south`` on the south edge. APB,
+  ``pll_ref_clk``, ``rst_n``, ``core_rst_n_out`` and the scan ports are on the
+  east edge, and ``fabric_clk`` leaves on the west edge beside the stream.
+- Layers. Slices route signals on M1 to M6 and leave every third M6 track
+  free across their whole area, with their top straps and power pins on M5.
+  The top routes signals on M1 to M7 and power on M8 and M9.
+- Partial sums. ``psum_in[511:0]`` enter on the north edge and
+  ``psum_out[511:0]`` leave on the south edge, unregistered, 180 ps pin to
+  pin. They run north to south on M7 over the slices, jog on the free M6
+  tracks, keep clear of the PLL and get repeaters in the spine.
+- Clock. A designed trunk runs west along the spine from the root beside the
+  PLL, with a tap at each slice column to both slices' ``clk`` pins and the
+  spine registers of that column.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR limit of 3% on VDD and VSS is split 2% to the top and 1% to each
+slice, because the drops of the two levels add. At 0.7 V that is 14 mV and
+7 mV. ``VDD_PLL`` has its own 2%, 14 mV.
+
+For the IR runs a 128x64 macro draws 3 mW and a 256x32 macro 2.5 mW, so a
+slice's macros draw 4 x 3 + 2 x 2.5 = 17 mW (24 mA at 0.7 V) and the eight
+slices' 136 mW. Cell power comes from the workload run's activity, and figures
+before that run are estimates.
+
+- Bumps on M9 cover the die, VDD and VSS alternating, at the pitch that the
+  top's 14 mV sets.
+- Over the slices the top's M8 straps of each net are at most 10 um apart,
+  and the top drops via stacks to the slices' M5 straps at fixed positions.
+  The slice's IR run is fed at exactly those positions, so the drop along its
+  M5 straps between stacks is counted once, at the slice level.
+- ``VDD_PLL`` is its own net from two dedicated bumps to the PLL's pins and is
+  never joined to VDD. At 3 mA its 14 mV allow at most 4.7 ohm from the bumps
+  to the pins.
+
+Test
+----
+
+Each slice has four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``,
+``scan_en``). The top has 36, where chain 4n + k is chain k of slice n and
+chains 32 to 35 are the top's own. No chain mixes clock domains and none ends
+on a synchronizer's first stage. In ``func`` the scan outputs are forced to 0
+by ``scan_mode``.
+
+The reference model ``model/wdec_model.py`` is bit-exact on the weight beats
+and the error bits, and ``model/gen_cases.py`` writes the test cases from it
+with fixed seeds. Two self-checking testbenches, one per level, are written
+from this specification. The workload run prints
+``FIGURE weights_per_lane_cycle``, the lowest lane's rate over the sustained
+window on uniformly random indices, and the directed latency run prints
+``FIGURE latency_cycles``.
