@@ -25,5 +25,14 @@ package wdec_pkg;
   localparam int SLICES      = 8;
   localparam int MAX_CODE    = 15;
   localparam int CREDITS     = 8;
+  localparam int BEATS_BITS  = 24;
+  localparam int ELEMENTS    = 8;    // FP8 values per codebook vector
+  localparam int RESIDUALS   = 16;
+  localparam int GROUP_FIELD = 12;   // residual entry and scale of a group word
+
+  // REORDER SLOTS
+  // Slots that an index holds between its decode and its retirement without waiting
+  // on the window, so the reorder buffer of each lane has WINDOW + ISSUE_SLOTS entries.
+  localparam int ISSUE_SLOTS = 4;
 
 endpackage
