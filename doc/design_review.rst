@@ -140,7 +140,8 @@ the top bench or both.
        that would let the beats of the old page finish stand behind it.
      - high
      - Group and lane words arrive in order of first use, and every lane
-       buffer holds two words, the least that is free of deadlock.
+       buffer holds at least two words, the least that is free of deadlock
+       (three as built).
      - the reference model's order check and buffer simulation, run on every
        test case and in its unit tests, and ``+test=big_layer``
    * - R17
@@ -161,5 +162,13 @@ the top bench or both.
 
 The review also estimated the scheduler window at about 8 for four lanes. The
 cycle model gives 7.35 weights per lane per cycle there, below the aim of 7.4,
-so the specification sets W = 10. The slice's cell area may come out above
+so the specification set W = 10. The RTL has a reorder ring of 12 entries a
+lane, which matches W = 10 in the model because an entry stays two cycles
+longer in the RTL than in the model. The slice's cell area may come out above
 60% at 150 x 75 um and is re-derived at first synthesis.
+
+Three changes came with the RTL and have not been through this review: the
+ring of 12 entries, the merged output stage that brings the slice to eight
+register stages, and the rule that drops a lane or group word that cannot
+enter while nothing else in the slice can move. The specification describes
+all three.

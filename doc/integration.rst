@@ -54,12 +54,24 @@ Resets
   never set), and until a few core clock edges after lock. The MAC clusters
   and the fabric's stream registers must be reset by it, so that both ends of
   every weight bus and of the stream restart together. A cluster must not
-  return a credit in the first cycle after this reset, because the block then
-  holds all eight credits and flags the extra one.
+  return a credit after this reset before it has received a beat, because the
+  block restarts holding all eight credits. Each slice takes its reset from a
+  flop one cycle behind ``core_rst_n_out``, so a credit in the first cycle
+  after ``core_rst_n_out`` rises is ignored, and a later unpaid credit is
+  dropped and sets ``CREDIT_OVERFLOW``.
 
 A typical start is to release ``rst_n``, write ``PLL_CFG`` if the default
 (``REF_DIV`` = 4, ``FB_DIV`` = 127, enable on) does not suit, set ``RUN`` and
 poll ``PLL_STATUS`` until ``LOCKED`` is 1 and ``CORE_IN_RESET`` is 0.
+
+Rate
+----
+
+Each slice meets the required seven weights per lane per cycle on random
+indices when every group spans two or more beats. Groups of a single beat need
+a ``GROUP`` link word every second beat and bring a slice below that rate, as
+the specification's section "Conflict scheduler and codebook" shows, so the
+encoder should not use them where the rate matters.
 
 Port budgets at the top
 -----------------------

@@ -249,7 +249,7 @@ straight from a flop in the top.
      - out
      - 1
      - north
-     - high in each cycle in which an index in a scheduler window was held back by a bank conflict
+     - high in the cycle after each cycle in which an index waiting in a reorder buffer for its codebook read was not issued because its bank went to another index
    * - ``stat_err``
      - out
      - 5
@@ -287,7 +287,7 @@ Error bits of ``stat_err``:
      - a 15-bit window that matches no code length
    * - 2
      - ``TRUNCATED_LAYER``
-     - a layer header that ends a layer before every lane has decoded its indices
+     - a layer header that ends a layer of which fewer than ``BEATS`` beats were sent
    * - 3
      - ``CREDIT_OVERFLOW``
      - a credit that arrives while the counter is at 8 and no beat is sent
@@ -493,7 +493,7 @@ APB registers
      - ``SLICE_STALLS`` n
      - RO
      - 0
-     - conflict stall cycles of slice n
+     - cycles in which ``stat_stall`` of slice n was high
    * - 0x108 + 0x10 n
      - ``SLICE_ERRORS`` n
      - RO

@@ -67,7 +67,7 @@ cycles.
 
 The APB register file sits at the east end on ``apb_pclk``. APB never waits on
 the core clock. Core status reaches it through synchronizers, and the status
-counters of each slice (beats sent, conflict stall cycles) and ``LAYERS`` are
+counters of each slice (beats sent, ``stat_stall`` cycles) and ``LAYERS`` are
 kept in the core domain as binary counters with a registered Gray-coded copy,
 which the APB domain synchronizes and converts back. A read therefore returns
 a value that the counter held, even across a carry. The sticky error bits are
@@ -88,49 +88,66 @@ Slice pipeline
      - capture the link word in a skid buffer of two entries
    * - S2
      - router
-     - steer by tag to a lane buffer, the codebook, a group page, the residual
+     - steer by tag into a lane's bit buffer or queued word, the group
+       staging, the codebook write register, the residual table, the code
        table or the layer registers
    * - S3
      - prefix decoder, one a lane
-     - one index a cycle from the lane's bit buffer
+     - one index a cycle from the lane's bit buffer into its reorder buffer
    * - S4
      - conflict scheduler, one a copy
-     - pick up to one even and one odd read for the copy from the windows of
-       its two lanes
+     - pick the oldest waiting even and odd index of the copy's two lanes and
+       address the macros
    * - S5
      - codebook, one copy for two lanes
-     - macro read, parity bank select, read register
+     - macro read and parity bank select into the index's reorder entry
    * - S6
-     - reorder and align
-     - restore each lane's index order and wait until every lane holds its
-       next vector
-   * - S7, S8
+     - align
+     - launch the beat once every lane holds its next vector, a group word
+       is present and a credit is free, and capture the vectors, the residual
+       entry and the scale
+   * - S7
      - dequantizer
-     - E4M3 residual add in two stages, with the group's scale alongside
-   * - S9
-     - weight bus
-     - pack ``LANES`` x 8 weights and the scale into ``wt_data``, send if a
-       credit is held
+     - E4M3 align and add
+   * - S8
+     - dequantizer and weight bus
+     - normalize, round and saturate into ``wt_data``, with ``wt_valid`` set
+       on the same edge
 
-Each stage takes at least one cycle. The slice has at most 10 register stages
-from its link register to its weight-bus register, and the table above plans
-nine.
+The slice has eight register stages from its link register to its weight-bus
+register, against a budget of ten. An index whose lane word is captured in the
+link register on one edge reaches ``wt_data`` seven edges later when nothing
+waits. Packing the beat is only wiring, so the adder's output register is the
+weight-bus register.
+
+The group path runs beside S2 to S5. A ``GROUP`` word goes into a staging
+register, is written to its page, passes an eight-entry group FIFO and stands
+in the current-group register. When the reader is waiting for it, the word is
+forwarded from the write data and reaches that register four edges after the
+link register. The order rule puts it ahead of the lane words of its beat, so
+it is never on the latency path.
 
 Prefix decoder
 ~~~~~~~~~~~~~~
 
-The loop that peeks 15 bits, compares them against the 15 limits, picks the
-length and shifts the bit buffer by it closes in one cycle. The bit buffer is
-refilled from the lane's word buffer outside that loop. The decode rule is in
-*Interface*, section "Link and stream format".
+Each lane has a bit buffer of two 64-bit halves and one queued word. A lane
+word goes straight into a free half and otherwise waits in the queued word, so
+a lane holds up to three words. The loop that peeks 15 bits at the bit pointer,
+compares them against the 15 limits, picks the length and advances the pointer
+by it closes in one cycle. A half is freed when the pointer leaves it, and the
+refill stays outside the loop. The decode rule is in *Interface*, section
+"Link and stream format".
 
-A code is taken as soon as its length L is known and the buffer holds at least
-L valid bits. Bits not yet received are read as zero, which gives the same
-length as the full window as long as every ``LIMIT`` of length L has its low
-15 - L bits at zero. Every table built as below has this property. A table
-that breaks it can decode differently depending on when the next word
-arrives, and its outcome is undefined. A malformed code is taken only once
-15 bits are valid.
+The comparison for length L uses only the top L bits of the window and of
+``LIMIT``, and a ``LIMIT`` with bit 15 set matches every window. This is the
+rule of *Interface* whenever every ``LIMIT`` of length L has its low 15 - L bits
+at zero, which every table built as below does. Bits not yet received are not
+masked. They enter only the comparisons of lengths longer than the bits
+received, so a code is taken as soon as its length L is known and the buffer
+holds at least L valid bits, and the result does not depend on when the next
+word arrives. A table that breaks the rule decodes by the top bits alone, and
+its outcome is undefined. A malformed code is taken only once 15 bits are
+valid.
 
 Each lane decodes exactly ``BEATS`` indices in a layer. Once it has, the rest
 of its buffer and every later lane word of the layer are dropped.
@@ -140,44 +157,87 @@ Conflict scheduler and codebook
 
 Each macro has one port, so a copy serves one even and one odd index a cycle.
 Issuing only the two lane heads gives well under the required rate, so each
-lane has a reorder buffer of W entries, filled in order by its decoder, and the
-scheduler issues out of order among them. For each bank it takes the oldest
-waiting entry of either lane, alternating between the lanes on a tie.
-``stat_stall`` is high in every cycle in which an entry was held back because
-its bank was taken.
+lane has a reorder buffer, filled in order by its decoder, and the scheduler
+issues out of order among its entries. The buffer is a ring of 12 entries,
+the parameter ``WINDOW`` (8) of ``wdec_slice`` plus ``ISSUE_SLOTS`` (4) of the
+package. Every lane of the slice retires its head together, so entries of the
+two lanes of a copy are ranked from one shared head. For each bank the
+scheduler takes the oldest waiting entry of either lane, and when both lanes
+wait in the same entry for the same bank, the lanes take turns. The scheduler
+searches the whole ring, since ``WINDOW`` only sizes it.
 
-We set W = 10 at four and at six lanes. The cycle model gives 7.47 weights per
-lane per cycle at four lanes and 7.42 at six, against an aim of 7.4 that leaves
-margin over the required 7. W = 8 gives 7.35 at four lanes. The run record
-*Scheduler window* has the table and the method.
+An entry holds its place for at least four cycles: its decode, its issue, its
+bank read and the launch of its beat. At full rate about four entries of each
+ring are therefore taken by these fixed steps, which ``ISSUE_SLOTS`` counts,
+and ``WINDOW`` counts the rest. The cycle model holds an entry for two cycles
+only, so the RTL's ring of 12 matches its W = 10 row (7.47 weights per lane per
+cycle at four lanes), not its W = 12 row (7.55). With the RTL's residence
+(option ``--timing rtl``) and a ring of 12 the model gives 7.48 to 7.51 at four
+lanes and 7.42 to 7.43 at six.
+
+Simulation of the RTL on uniformly random indices gave 7.46 to 7.57 weights per
+lane per cycle at four lanes with groups of two or more beats, which meets the
+required 7 and the aim of 7.4. With one beat per group it gives 6.4, below the
+required 7. Each beat then needs half a ``GROUP`` link word besides its lane
+bits, so the link carries a word a beat with nothing to spare. The writer puts
+one group word a cycle into its single-port page, two cycles for each
+``GROUP`` link word, and the ``GROUP`` words come in runs between the lane
+words that the two staging entries cannot absorb, so the link stalls for about
+two cycles in every eight beats. The run record *Scheduler window* has the
+figures and the method.
+
+``stat_stall`` is high in the cycle after any cycle in which an index waited
+in a reorder buffer and was not issued, because its bank went to another
+index. Several indices of each lane wait at full rate, so it is high in
+nearly every cycle of sustained random traffic, and ``SLICE_STALLS`` shows how
+long reads waited rather than how much rate was lost.
 
 The codebook copy holds 256 vectors of 64 bits, split by index parity into an
-even and an odd 128x64 macro, addressed by ``index[7:1]``. The read cycle
-carries the macro access, its wire and the parity bank mux, so the read
-register sits beside the two macros of its copy. A ``CODEBOOK`` word is
-written into every copy at the codebook write address.
+even and an odd 128x64 macro, addressed by ``index[7:1]``. The read cycle (S5)
+carries the macro access, its wire and the parity bank mux, and writes the
+vector straight into the index's reorder entry, so the two lanes' reorder
+buffers are the read registers of the copy and sit beside its two macros. A
+``CODEBOOK`` word is registered and written into every copy at the codebook
+write address one cycle later. The scheduler of every copy holds off in that
+cycle, which comes only in the setup phase, when no index is waiting.
 
 Group-parameter fetch
 ~~~~~~~~~~~~~~~~~~~~~
 
 Two 256x32 macros form a ping-pong of pages of 256 group words. Group g is
-word g mod 256 of page g div 256, and page p lives in macro p mod 2. The reader
-takes one word per group a few cycles ahead of the group's first beat, and a
-page is free for the next load once the reader has finished it, so a layer can
-have any number of groups. A group word that is not yet loaded stalls the
-beat, and a load into a page that is still being read waits, holding the link.
-A ``GROUP`` link word carries two group words, the even group in the low half.
-Link words beyond the layer's group count are dropped without an error.
+word g mod 256 of page g div 256, and page p lives in macro p mod 2. A
+``GROUP`` link word carries two group words, the even group in the low half.
+Two link words are staged, and the writer takes one group word a cycle, low
+half first.
+
+The reader takes one word per group into an eight-entry group FIFO as soon as
+the word is loaded and the FIFO has room, and the group of the next beat stands
+in a register of its own. The reader has the macro first, so a write to the
+page being read waits for a cycle without a read. A group word that the reader
+is already waiting for is taken from the write data, which keeps small groups
+from halving the write rate. A page is free for the next load once the reader
+has read its last word, so a layer can have any number of groups.
+
+A beat whose group word is not yet loaded waits. A load into a page that the
+reader has not finished waits too, and holds the link once both staging
+entries are full. Group words beyond the layer's group count pass through the
+staging without a write and are dropped without an error.
 
 Dequantizer and weight bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The residual table holds 16 entries of eight E4M3 values in flops. The group
-word selects the entry and carries the scale. Each weight is the codebook
-element plus the residual element, rounded and saturated as the next section
-states, in two stages (S7, S8). The weight-bus register (S9) drives
-``wt_data`` and ``wt_valid`` straight from flops, and the credit counter
-follows *Interface*, section "Weight bus".
+word selects the entry and carries the scale. At the launch (S6) the head
+vectors of every lane, the selected residual entry and the scale are
+registered. Each weight is the codebook element plus the residual element,
+rounded and saturated as the next section states, in two stages (S7, S8). The
+output register of S8 is ``wt_data``, and ``wt_valid`` is set on the same edge,
+both straight from flops.
+
+The credit counter follows *Interface*, section "Weight bus". A beat is
+launched only while a credit is left after the beats that are launched and not
+yet sent, so the count never falls below zero three cycles later, when the
+beat is sent.
 
 E4M3 add and E8M0 scale
 -----------------------
@@ -228,15 +288,21 @@ Layers
 
 A layer is a header, a setup phase and a data phase.
 
-#. The header (tag ``HEADER``) ends the previous layer. The router holds it
-   until every lane of the previous layer has either decoded all its indices
-   or is starved, that is, holds no complete code and has no word queued, and
-   until every beat that can still complete has been sent. Beats that can no
-   longer complete are dropped, and ``TRUNCATED_LAYER`` is set when fewer than
-   ``BEATS`` beats of the layer were sent. The header then clears the code
-   table, empties the lane buffers and the group pages, and sets the codebook
-   and residual write addresses to 0. It does not clear the codebook or the
-   residual table, so a layer can reuse them.
+#. The header (tag ``HEADER``) ends the previous layer. It waits at the head
+   of the link input until nothing in the slice could move for a whole cycle,
+   and starts the new layer in the cycle after. Nothing can move when no lane
+   can refill its bit buffer or decode (it is done, holds no complete code or
+   has no free reorder entry), no codebook read is outstanding, no complete
+   beat is waiting and the dequantizer is empty. A beat counts as complete
+   when every lane holds its next vector and a group word is loaded or on its
+   way, so a beat that waits only for a credit holds the header back. Beats
+   that can no longer complete are then dropped. ``TRUNCATED_LAYER`` is set
+   when a lane has not decoded all its ``BEATS`` indices or a decoded index
+   was not sent, that is, when fewer than ``BEATS`` beats of the layer were
+   sent. The header clears the code table, the reorder buffers, the lane
+   buffers and the group pages, and sets the codebook and residual write
+   addresses to 0. It does not clear the codebook or the residual table, so a
+   layer can reuse them.
 #. In the setup phase, ``CODE``, ``CODEBOOK`` and ``RESIDUAL`` words are
    written in arrival order. Codebook addresses run 0 to 255 and residual
    entries 0 to 15, both wrapping.
@@ -255,6 +321,17 @@ and sets ``UNKNOWN_TAG`` without changing the phase. The spine never sends
 A lane sets ``MALFORMED_CODE`` when it decodes a malformed code among its
 ``BEATS`` indices.
 
+A layer whose lane or group words stop short can leave a word at the head of
+the link input that never finds room, for example a word of a lane whose
+reorder buffer is full behind a lane that has run dry. It would hold the link,
+and the next header behind it. The router therefore drops a lane or group
+word that has stood at the head unaccepted for two cycles when, in the first
+of them, nothing in the slice could move and the group fetch was idle. It
+drops at most one word every two cycles and sets no error bit for it, so the
+words of the short layer drain, and the next header ends the layer with
+``TRUNCATED_LAYER``. A complete layer in the order of *Interface* never blocks
+this way, so the rule drops nothing there.
+
 Order of words and lane buffers
 -------------------------------
 
@@ -264,9 +341,9 @@ A lane word in which no index begins (the last word of a lane whose final code
 runs into it) is first used by the beat of that code. Within one beat the
 group word comes first, then the lanes in ascending order.
 
-Every lane buffer (word buffer and bit buffer together) must hold two 64-bit
+Every lane buffer (bit buffer and queued word together) must hold two 64-bit
 words, the word in decode and one more. Less than that deadlocks, and more
-buys rate only. The argument follows.
+buys rate only. As built a lane holds three. The argument follows.
 
 - Let beat b be the oldest beat not yet sent. In each lane the code of index
   b has at most 15 bits, so it lies in the word it begins in, first used by
@@ -293,7 +370,8 @@ layer of the test cases, in order, through lane buffers of two words with lanes
 strictly in lockstep and a page freed only after the last beat of its last
 group. Every layer completes. With one-word buffers each layer whose codes
 straddle words stops, and a layer of 600 groups with its group words sent first
-stops at beat 0 for any buffer depth.
+stops at beat 0 for any buffer depth. The RTL has more room on both counts,
+three words a lane and a page freed once the reader has read it.
 
 Latency
 -------
@@ -312,19 +390,19 @@ farthest slice, without bank conflicts or back-pressure, and the limit is 16.
      - 3
    * - gather, one word a beat for each slice, lanes 0 to ``LANES`` - 1
      - ``LANES`` - 1 = 3
-   * - slice, link register to weight-bus register (at most 10 register stages)
-     - at most 9
+   * - slice, link register to weight-bus register (eight register stages)
+     - 7
    * - total
-     - at most 15
+     - 13
 
 The weight bus leaves the slice from its register and crosses the top without
 a register. The first beat of an even-numbered group also needs its
 ``GROUP`` word, which the order rule puts one beat ahead of lane 0. For that
-beat the gather is ``LANES`` cycles, so the planned nine slice stages give 15
-and a tenth stage reaches the limit of 16. The directed latency test measures
-beat 0 of a layer, which is such a beat. At six lanes the gather takes two
-cycles more, so that size needs the slice at eight register stages to stay
-within 16 on every beat.
+beat the gather is ``LANES`` cycles, which gives 14 and leaves two cycles
+spare. The directed latency test measures beat 0 of a layer, which is such a
+beat. At six lanes the gather takes two cycles more, so the eight slice stages
+give 15 on other beats and exactly 16, with nothing spare, on the first beat
+of an even-numbered group. A ninth slice stage would then break the limit.
 
 Where requests meet
 -------------------
@@ -340,7 +418,8 @@ Where requests meet
    * - group page swap against the next page still loading, and a load into a
        page still being read
      - the beat waits for a group word that is not yet loaded, and the load
-       waits, holding the link, until the reader has finished the page
+       waits until the reader has read the last word of the page, holding the
+       link once both staging entries are full
    * - residual writes against reads of the running group
      - writes happen only in the setup phase, after the header's drain, and a
        later ``RESIDUAL`` word is dropped with ``ORDER``
@@ -352,12 +431,14 @@ Where requests meet
    * - lanes whose substreams end at different times
      - a beat leaves only when every lane holds its index, a lane that has
        decoded all its indices drops its later words, and the next header
-       waits for every lane
+       waits for every lane. When a lane runs dry early, the words that can
+       no longer enter are dropped as section "Layers" states
    * - a core reset while a MAC cluster holds beats, and a credit in the first
        cycle after reset
      - the clusters take the same core reset from ``core_rst_n_out``, so both
-       ends restart together with the counter at 8, and a credit that arrives
-       in the first cycle after reset is dropped and sets ``CREDIT_OVERFLOW``
+       ends restart together with the counter at 8. A credit is ignored while
+       the slice's ``rst_n`` is low, and one that arrives in the first cycle in
+       which it is high is dropped and sets ``CREDIT_OVERFLOW``
    * - a divider write around the PLL's release
      - refused unless ``RUN`` is 0 and ``HELD_IN_RESET`` reads 1, and
        ``HELD_IN_RESET`` falls a full reference cycle before the release, so no
@@ -440,6 +521,15 @@ the gated core clock, that is, only a few edges after lock. ``core_rst_n_out``
 carries it, from a flop, to the MAC clusters and the fabric, and each slice's
 ``rst_n`` comes from a flop of the top's reset tree.
 
+Inside the slice, ``rst_n`` is registered once, and that copy resets the rest
+of the logic, which keeps the pin's fan-out small. The port flops take
+``rst_n`` itself: ``lnk_ready``, ``wt_valid``, ``stat_beat``, ``stat_stall``,
+``stat_err`` and the credit counters. These flops are therefore cleared on the
+first edge that samples ``rst_n`` low, one edge before the rest of the slice,
+and ``lnk_ready`` rises on the first edge that samples it high, the edge that
+releases the copy. The credit counter is already at 8 in the first cycle
+in which ``rst_n`` is high, so a credit in that cycle sets ``CREDIT_OVERFLOW``.
+
 .. list-table::
    :header-rows: 1
 
@@ -501,11 +591,11 @@ Slice
 ~~~~~
 
 We estimate the slice's cell area from its register count. At four lanes it
-holds about 7,000 flops (residual table, reorder buffers, lane buffers, the
-dequantizer and weight-bus registers, read registers), which are scan flops of
-0.36 um\ :sup:`2`, and about 29,000 other cells of 0.07 um\ :sup:`2` on
-average, so about 4,600 um\ :sup:`2` of cells. The macros add
-4 x 16.72 x 21.6 um = 1,445 um\ :sup:`2` and 2 x 8.36 x 42.0 um =
+holds about 7,000 flops (reorder buffers, which are also the codebook read
+registers, residual table, lane buffers, dequantizer and weight-bus
+registers), which are scan flops of 0.36 um\ :sup:`2`, and about 29,000 other
+cells of 0.07 um\ :sup:`2` on average, so about 4,600 um\ :sup:`2` of cells.
+The macros add 4 x 16.72 x 21.6 um = 1,445 um\ :sup:`2` and 2 x 8.36 x 42.0 um =
 702 um\ :sup:`2`, 2,147 um\ :sup:`2` in all. At 60% utilization, counting cells
 and macros over the core, the core is 6,750 / 0.6 = 11,250 um\ :sup:`2`, which
 a 2:1 rectangle gives as 150 x 75 um. The figure is re-derived at first
