@@ -172,11 +172,11 @@ MACRO npu_pll
     LAYER M2 ;
       RECT 0.000 0.000 48.000 36.000 ;
     LAYER M3 ;
-      RECT 0.000 0.000 48.000 36.000 ;
+      RECT 0.500 0.000 48.000 36.000 ;
     LAYER M4 ;
       RECT 0.288 0.000 48.000 36.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 48.000 36.000 ;
+      RECT 0.500 0.000 48.000 36.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 48.000 36.000 ;
     LAYER M7 ;
