@@ -1,0 +1,114 @@
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_PROJECT := $(abspath $(CHECKS_DIR)/..)
+CHECK_BUILD := $(CHECK_PROJECT)/build/checks
+CHECK_PYTHON ?= python3
+CHECK_THREADS := 3
+
+# Sessions on layouts use OpenROAD's commands alone, so the router runs them
+# where the tool make include names it, and OpenROAD otherwise.
+CHECK_TIMER ?= $(or $(PNR),openroad)
+
+# KIT
+CHECK_ASAP7 := $(FLOW_HOME)/platforms/asap7
+CHECK_KIT_LEFS := $(CHECK_ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LEFS := $(CHECK_ASAP7)/lef/fakeram7_128x64.lef $(CHECK_ASAP7)/lef/fakeram7_256x32.lef
+CHECK_SRAM_LIBS := $(CHECK_ASAP7)/lib/NLDM/fakeram7_128x64.lib $(CHECK_ASAP7)/lib/NLDM/fakeram7_256x32.lib
+CHECK_SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CHECK_SRAM_MODELS := views/sram/fakeram7_128x64.sv views/sram/fakeram7_256x32.sv
+
+# LAYOUTS
+# Each check reads the final layout of its level. Another stage is given on
+# make's command line, for example CHECK_TOP_DEF=build/top/placed.def.
+CHECK_SLICE_DEF ?= build/slice/final.def
+CHECK_SLICE_SPEF ?= build/slice/results/asap7/wdec_slice/base/6_final.spef
+CHECK_SLICE_LEF ?= build/slice/views/wdec_slice.lef
+CHECK_TOP_DEF ?= build/top/final.def
+CHECK_TOP_SPEF ?= build/top/results/asap7/wdec_top/base/6_final.spef
+CHECK_PLL_LEF := views/pll/npu_pll.lef
+CHECK_PLL_LIB := views/pll/npu_pll_ss.lib
+CHECK_SLICE_NETLIST := $(CHECK_BUILD)/netlists/wdec_slice.v
+CHECK_TOP_NETLIST := $(CHECK_BUILD)/netlists/wdec_top.v
+
+check_inputs = @for file in $(1); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+
+# $(1): DEF, $(2): LEFs, $(3): netlist
+define def_netlist
+	$(call check_inputs,$(1) $(2))
+	@mkdir -p $(dir $(3))
+	CHECK_LEFS='$(2)' CHECK_DEF=$(1) CHECK_NETLIST=$(3) \
+	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_DIR)/def_netlist.tcl > $(3).log 2>&1 || \
+	  { tail -n 5 $(3).log; exit 1; }
+endef
+
+.PHONY: check-fourstate check-scan check-scan-slice check-scan-top check-vt check-utilization
+.PHONY: check-clocks check-clocks-slice check-clocks-top check-netlist-slice check-netlist-top
+
+# FOUR-STATE SIMULATION OF THE RTL
+check-fourstate:
+	scripts/fourstate/run.sh slice
+	scripts/fourstate/run.sh top
+
+# NETLISTS OF THE LAYOUTS
+check-netlist-slice:
+	$(call def_netlist,$(CHECK_SLICE_DEF),$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS),$(CHECK_SLICE_NETLIST))
+
+check-netlist-top:
+	$(call def_netlist,$(CHECK_TOP_DEF),$(CHECK_KIT_LEFS) $(CHECK_SLICE_LEF) $(CHECK_PLL_LEF),$(CHECK_TOP_NETLIST))
+
+# SCAN SHIFT
+# Chain 4n+k of the top runs through chain k of slice n. The resets are held
+# released, so that only scan_mode keeps the PLL in reset.
+CHECK_SCAN = $(CHECK_PYTHON) scripts/scan_shift.py --hold rst_n=1 --hold apb_presetn=1 \
+  $(addprefix --model ,$(CHECK_SRAM_MODELS))
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: check-netlist-slice
+	$(CHECK_SCAN) $(CHECK_SLICE_NETLIST) --top wdec_slice --chains 4 --clock clk --build $(CHECK_BUILD)/scan/slice
+
+check-scan-top: check-netlist-slice check-netlist-top
+	$(CHECK_SCAN) $(CHECK_TOP_NETLIST) --top wdec_top --block $(CHECK_SLICE_NETLIST) --chains 36 --block-chains 4 \
+	  --clock scan_clk --model views/pll/npu_pll.sv --asserted npu_pll/rst --build $(CHECK_BUILD)/scan/top
+
+# THRESHOLD VOLTAGES
+check-vt:
+	$(CHECK_PYTHON) scripts/vt_share.py $(CHECK_SLICE_DEF) --macro 'fakeram7_*'
+	$(CHECK_PYTHON) scripts/vt_share.py $(CHECK_TOP_DEF) --macro wdec_slice --macro npu_pll
+
+# SLICE UTILIZATION
+check-utilization:
+	$(CHECK_PYTHON) scripts/utilization.py $(CHECK_SLICE_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)
+
+# CLOCK ARRIVALS
+# The slice is timed alone from its DEF. The top is timed flat, with each
+# slice's netlist linked in and its parasitics read under its instance.
+CHECK_SLICE_INTERFACES := link {lnk_*} weights {wt_*} status {stat_*}
+CHECK_TOP_INTERFACES := stream {s_axis_*} $(foreach n,0 1 2 3 4 5 6 7,wt$(n) {wt$(n)_*})
+CHECK_TOP_SPEFS = $(CHECK_TOP_SPEF) $(foreach n,0 1 2 3 4 5 6 7,u_slice_$(n)=$(CHECK_SLICE_SPEF))
+
+check-clocks: check-clocks-slice check-clocks-top
+
+check-clocks-slice:
+	@mkdir -p $(CHECK_BUILD)/clocks
+	CLOCK_LIBS='$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS)' CLOCK_LEFS='$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)' \
+	  CLOCK_DEF=$(CHECK_SLICE_DEF) CLOCK_SPEFS='$(CHECK_SLICE_SPEF)' CLOCK_SDC=constraints/slice/func.sdc \
+	  CLOCK_INTERFACES='$(CHECK_SLICE_INTERFACES)' \
+	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+	  > $(CHECK_BUILD)/clocks/slice.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/slice.log; exit $$status
+
+check-clocks-top: check-netlist-slice check-netlist-top
+	$(call check_inputs,$(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
+	@mkdir -p $(CHECK_BUILD)/clocks
+	CLOCK_LIBS='$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS) $(CHECK_PLL_LIB)' \
+	  CLOCK_LEFS='$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_PLL_LEF)' \
+	  CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)' CLOCK_TOP=wdec_top \
+	  CLOCK_SPEFS='$(CHECK_TOP_SPEFS)' CLOCK_SDC=constraints/top/func.sdc \
+	  CLOCK_INTERFACES='$(CHECK_TOP_INTERFACES)' \
+	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
+	  > $(CHECK_BUILD)/clocks/top.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/top.log; exit $$status

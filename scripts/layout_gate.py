@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Fail a layout stage on router violations or negative slack that signoff/pending does not list."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+STAGES = {
+    "place": "3_5_place_dp",
+    "cts": "4_1_cts",
+    "route": "5_2_route",
+    "final": "6_report",
+}
+
+SLACK_KEYS = {
+    "setup": ("__timing__setup__ws", "__timing__setup__tns"),
+    "hold": ("__timing__hold__ws", "__timing__hold__tns"),
+}
+
+
+def read_metrics(logs, stage):
+    path = logs / f"{STAGES[stage]}.json"
+    if not path.is_file():
+        raise SystemExit(f"FAIL metrics file {path} is missing")
+    try:
+        return json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise SystemExit(f"FAIL metrics file {path} is unreadable: {error}")
+
+
+def pending_keys(path):
+    keys = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) < 2:
+            raise SystemExit(f"FAIL {path}:{number} has a key without a reason")
+        keys.add(parts[0])
+    return keys
+
+
+def metric(metrics, suffix):
+    found = [value for key, value in metrics.items() if key.endswith(suffix) and ":" not in key]
+    if len(found) != 1:
+        raise SystemExit(f"FAIL expected one metric ending in {suffix}, found {len(found)}")
+    return float(found[0])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--logs", required=True, type=pathlib.Path)
+    parser.add_argument("--stage", required=True, choices=sorted(STAGES))
+    parser.add_argument("--pending", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    metrics = read_metrics(args.logs, args.stage)
+    listed = pending_keys(args.pending)
+    failures = 0
+
+    # SLACK
+    for kind, (worst_suffix, total_suffix) in SLACK_KEYS.items():
+        worst = metric(metrics, worst_suffix)
+        key = f"{args.level}_flow_{kind}"
+        if worst >= 0:
+            print(f"PASS {key}: worst slack {worst:.1f} ps")
+        elif key in listed:
+            print(f"OPEN {key}: worst slack {worst:.1f} ps, listed in {args.pending}")
+        else:
+            print(f"FAIL {key}: worst slack {worst:.1f} ps, not listed in {args.pending}")
+            failures += 1
+
+    # ROUTER VIOLATIONS
+    if args.stage in ("route", "final"):
+        route = read_metrics(args.logs, "route")
+        errors = metric(route, "detailedroute__route__drc_errors")
+        key = f"{args.level}_flow_drc"
+        if errors == 0:
+            print(f"PASS {key}: no router violation")
+        elif key in listed:
+            print(f"OPEN {key}: {errors:.0f} router violations, listed in {args.pending}")
+        else:
+            print(f"FAIL {key}: {errors:.0f} router violations, not listed in {args.pending}")
+            failures += 1
+
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
