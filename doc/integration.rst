@@ -138,21 +138,21 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
 
 - Link inputs. The edge station's output flops (T3) sit in the spine right at
   the slice's north pins. Outside the slice there is their clock to output,
-  one buffer that repair may add and a few micrometres of wire: 80 + 45 + 5 +
-  41 = 171 ps, so we allow 180 ps. ``rst_n`` also comes from a flop of the top
-  beside the slice and gets the same budget.
+  one buffer that repair may add and a few micrometres of wire, 80 + 45 + 5 +
+  41 = 171 ps in all. We allow 180 ps. ``rst_n`` also comes from a flop of the
+  top beside the slice and gets the same budget.
 - ``lnk_ready``. The edge station uses it as the load enable of its output
   register and, through its push and pop logic, of its two spare entries,
   about 200 flops in all. Outside the slice there are three levels of buffers
   (135 ps), the enable and push logic (60 ps), the hold multiplexer (40 ps),
-  setup (35 ps) and the skew, 311 ps in all, so we allow 400 ps. The slice
-  needs only its flop's clock to output and a port buffer inside.
+  setup (35 ps) and the skew, 311 ps in all. We allow 400 ps, because the
+  slice needs only its flop's clock to output and a port buffer inside.
 - Weight bus outputs. ``wt_data`` leaves the slice's south pins, crosses the
   5 um edge band and is buffered there to the top's pin, which has 287 ps
   outside. ``wt_valid`` also passes the top's gate with the synchronized core
   reset. That gives 287 + 62 + 5 + 30 + 41 = 425 ps, and 430 ps for the bus.
 - ``wt_credit``. The top pin has 287 ps outside, then an input buffer in the
-  edge band and the wire to the slice pin: 287 + 45 + 5 + 41 = 378 ps, so we
+  edge band and the wire to the slice pin, 287 + 45 + 5 + 41 = 378 ps. We
   allow 380 ps.
 - Status outputs. ``stat_beat`` and ``stat_stall`` feed the status counters in
   the spine, where each one enables a 32-bit Gray counter, and ``stat_err``
@@ -192,9 +192,12 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
      - 345
 
 The minimum delays are 0, so the slice meets hold on every input without help
-from the top's clock to output. ``scan_en`` and ``scan_in`` stand still in
-``func`` and are bounded at one period like the top's asynchronous inputs. In
-``shift`` every port has 3.0 ns outside against ``scan_clk``, as at the top.
+from the top's clock to output. ``scan_en`` stands still in ``func`` and is
+bounded at one period like the top's asynchronous inputs. ``scan_in`` stands
+still too, but gets 400 ps against the core clock at both levels, because the
+layout repairs hold with the functional constraints alone and the chain
+inputs need that repair in ``shift``. In ``shift`` every port has 3.0 ns
+outside against ``scan_clk``, as at the top.
 
 The same numbers stand in the slice's constraints and in its sign-off
 configuration. When the top is placed, its own timing against the slice's
