@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include flow/slice/flow.mk
+-include flow/top/flow.mk
+include scripts/checks.mk
+
+SIGNOFF := signoff
+SIGNOFF_THREADS := 4
+SLICE_CONFIG := signoff/wdec_slice.toml
+TOP_CONFIG := signoff/wdec_top.toml
+
+.PHONY: help
+help:
+	@echo "synth-slice synth-top    netlists in build/synth/"
+	@echo "bench                    design and bench checks of both levels"
+	@echo "early-slice early-top    constraint checks on the placed designs"
+	@echo "early-synth              constraint checks on the synthesized netlists"
+	@echo "equiv-slice equiv-top    synthesized netlists against the RTL"
+	@echo "equiv-slice-layout equiv-top-layout    laid-out netlists against the RTL"
+	@echo "signoff                  every level from RTL to GDS, then sign-off"
+	@echo "ci                       what continuous integration runs"
+
+# CONFIGURATIONS
+.PHONY: validate
+validate:
+	$(SIGNOFF) validate $(SLICE_CONFIG)
+	$(SIGNOFF) validate $(TOP_CONFIG)
+
+# BENCH
+# Each level writes to its own folder under build/signoff/. Mutants run since
+# the first landing whose benches passed.
+.PHONY: bench model-test
+bench: validate
+	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.bench
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.bench
+
+model-test:
+	python3 -m pytest -q model
+
+# EARLY CONSTRAINT CHECKS
+# On the placed DEF of each level, as CI places it. The layout reads the
+# netlist without a make rule of its own, so synthesis comes first.
+.PHONY: early-slice early-top early-synth
+early-slice:
+	$(MAKE) synth-slice
+	$(MAKE) slice-place
+	$(SIGNOFF) run $(SLICE_CONFIG) --early build/slice/placed.def -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.early
+
+early-top:
+	$(MAKE) synth-top
+	$(MAKE) top-place
+	$(SIGNOFF) run $(TOP_CONFIG) --early build/top/placed.def -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.early
+
+# LAYOUT GATES
+# Router violations and negative slack of the last stage that CI ran fail
+# unless signoff/pending lists them under the project's own keys.
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: gate-slice gate-top slice-check-floorplan
+SLICE_REPORTS := build/slice/reports/asap7/wdec_slice/base
+TOP_REPORTS := build/top/reports/asap7/wdec_top/base
+gate-slice:
+	python3 scripts/layout_gate.py --level wdec_slice --stage $(CI_SLICE_STAGE) \
+	  --logs build/slice/logs/asap7/wdec_slice/base --pending signoff/pending \
+	  --report $(SLICE_REPORTS)/5_route_slow.rpt $(SLICE_REPORTS)/5_route_fast.rpt
+
+gate-top:
+	python3 scripts/layout_gate.py --level wdec_top --stage $(CI_TOP_STAGE) \
+	  --logs build/top/logs/asap7/wdec_top/base --pending signoff/pending \
+	  --report $(TOP_REPORTS)/3_top_place.rpt
+
+slice-check-floorplan:
+	python3 scripts/check_floorplan.py --def build/slice/placed.def --config flow/slice/config.mk \
+	  --lef $(ASAP7_LEF)/fakeram7_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
+
+early-synth: synth-slice synth-top
+	$(SIGNOFF) run $(SLICE_CONFIG) --early $(SLICE_SYNTH_DIR)/synth.v -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_SYNTH_DIR)/synth.v -j $(SIGNOFF_THREADS)
+
+# SIGN-OFF
+# The slice is signed off first, since the top's run needs its verdict on the
+# same GDS.
+.PHONY: signoff
+signoff: validate
+	$(MAKE) synth-slice
+	$(MAKE) slice-final
+	$(MAKE) slice-views
+	$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) synth-top
+	$(MAKE) top-final
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_THREADS)
+
+# CONTINUOUS INTEGRATION
+# The layout goes as far as each level has reached so far, and the netlist of
+# the last DEF that it wrote is proved equal to the RTL. Raise a stage here
+# once the level passes it.
+CI_SLICE_STAGE ?= final
+CI_TOP_STAGE ?= place
+layout_def = $(if $(filter final,$(1)),final.def,placed.def)
+
+.PHONY: ci
+ci: model-test bench
+	$(MAKE) synth-slice
+	$(MAKE) slice-$(CI_SLICE_STAGE)
+	$(MAKE) early-slice
+	$(MAKE) slice-check-floorplan
+	$(MAKE) gate-slice
+	$(MAKE) equiv-slice-layout SLICE_EQUIV_DEF=build/slice/$(call layout_def,$(CI_SLICE_STAGE))
+	$(MAKE) slice-views
+	$(MAKE) synth-top
+	$(MAKE) top-$(CI_TOP_STAGE)
+	$(MAKE) early-top
+	$(MAKE) top-check-floorplan
+	$(MAKE) gate-top
+	$(MAKE) equiv-top-layout TOP_EQUIV_DEF=build/top/$(call layout_def,$(CI_TOP_STAGE))
+	@echo "ci: every step passed"
