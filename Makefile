@@ -36,8 +36,9 @@ bench: validate
 	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.bench
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.bench
 
+PYTEST ?= /usr/bin/python3 -m pytest
 model-test:
-	python3 -m pytest -q model
+	$(PYTEST) -q -p no:cacheprovider model
 
 # EARLY CONSTRAINT CHECKS
 # On the placed DEF of each level, as CI places it. The layout reads the

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 STAGES = {
@@ -13,10 +14,9 @@ STAGES = {
     "final": "6_report",
 }
 
-SLACK_KEYS = {
-    "setup": ("__timing__setup__ws", "__timing__setup__tns"),
-    "hold": ("__timing__hold__ws", "__timing__hold__tns"),
-}
+# The layout's own reports time the stage with the committed constraints read
+# again, where the flow's metrics use the constraints as the flow wrote them.
+SLACK_PATTERN = re.compile(r"\b(setup|hold) (?:wns|WNS) (-?\d+(?:\.\d+)?) ps")
 
 
 def read_metrics(logs, stage):
@@ -41,6 +41,22 @@ def pending_keys(path):
     return keys
 
 
+def report_slack(reports):
+    worst = {}
+    for path in reports:
+        if not path.is_file():
+            raise SystemExit(f"FAIL timing report {path} is missing")
+        found = SLACK_PATTERN.findall(path.read_text())
+        if not found:
+            raise SystemExit(f"FAIL timing report {path} has no setup or hold slack line")
+        for kind, value in found:
+            worst[kind] = min(worst.get(kind, float("inf")), float(value))
+    for kind in ("setup", "hold"):
+        if kind not in worst:
+            raise SystemExit(f"FAIL no {kind} slack in {', '.join(map(str, reports))}")
+    return worst
+
+
 def metric(metrics, suffix):
     found = [value for key, value in metrics.items() if key.endswith(suffix) and ":" not in key]
     if len(found) != 1:
@@ -54,15 +70,14 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--stage", required=True, choices=sorted(STAGES))
     parser.add_argument("--pending", required=True, type=pathlib.Path)
+    parser.add_argument("--report", required=True, type=pathlib.Path, nargs="+")
     args = parser.parse_args()
 
-    metrics = read_metrics(args.logs, args.stage)
     listed = pending_keys(args.pending)
     failures = 0
 
     # SLACK
-    for kind, (worst_suffix, total_suffix) in SLACK_KEYS.items():
-        worst = metric(metrics, worst_suffix)
+    for kind, worst in report_slack(args.report).items():
         key = f"{args.level}_flow_{kind}"
         if worst >= 0:
             print(f"PASS {key}: worst slack {worst:.1f} ps")
