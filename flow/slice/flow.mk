@@ -1,0 +1,176 @@
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SLICE_PROJECT := $(abspath $(SLICE_FLOW_DIR)/../..)
+SLICE_COMMON_DIR := $(SLICE_PROJECT)/flow/common
+
+# INPUTS
+SLICE_WORK ?= $(SLICE_PROJECT)/build/slice
+SLICE_NETLIST ?= $(SLICE_PROJECT)/build/synth/wdec_slice/synth.v
+SLICE_SDC ?= $(SLICE_PROJECT)/constraints/slice/func.sdc
+SLICE_THREADS := 6
+
+# The project's Makefile builds the netlist by this target. Leave it empty
+# for a netlist made elsewhere.
+SLICE_NETLIST_TARGET ?= synth-slice
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+OPENROAD ?= openroad
+
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/wdec_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/wdec_slice/base
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_PLACED_DEF = $(SLICE_WORK)/placed.def
+
+# Stage whose database the abstract is taken from: 2_floorplan, 3_place,
+# 4_cts, 5_route or 6_final.
+SLICE_VIEW_STAGE ?= 6_final
+
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk WORK_HOME=$(SLICE_WORK) \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SDC=$(SLICE_SDC) SLICE_WORK=$(SLICE_WORK)
+
+# STAGE INPUTS
+SLICE_INPUTS_floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_DIR)/config.mk \
+  $(wildcard $(SLICE_COMMON_DIR)/*.tcl) \
+  $(addprefix $(SLICE_FLOW_DIR)/,outline.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl keepouts.tcl)
+SLICE_INPUTS_place = $(SLICE_STAMPS)/floorplan.inputs \
+  $(addprefix $(SLICE_FLOW_DIR)/,scan_stitch.tcl guides.tcl guides_done.tcl report.tcl)
+SLICE_INPUTS_cts = $(SLICE_STAMPS)/place.inputs $(wildcard $(SLICE_FLOW_DIR)/cts_*.tcl)
+SLICE_INPUTS_route = $(SLICE_STAMPS)/cts.inputs $(SLICE_FLOW_DIR)/eco.tcl
+SLICE_INPUTS_final = $(SLICE_STAMPS)/route.inputs $(SLICE_FLOW_DIR)/ir.tcl
+SLICE_INPUTS_views = $(SLICE_FLOW_DIR)/abstract.tcl
+SLICE_SETTINGS_floorplan = $(PNR) $(SLICE_DONT_USE) $(SLICE_THREADS)
+SLICE_SETTINGS_views = $(SLICE_VIEW_STAGE)
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content, never on a touched date. Each
+# stamp also hashes the one of the stage before, and the settings given.
+define slice_stamp
+	@mkdir -p $(SLICE_STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: slice-stamp-force
+slice-stamp-force:
+
+$(SLICE_STAMPS)/%.inputs: slice-stamp-force
+	$(call slice_stamp,$(SLICE_INPUTS_$*),$(SLICE_SETTINGS_$*))
+
+$(SLICE_STAMPS)/floorplan.inputs: | $(SLICE_NETLIST_TARGET)
+
+.PHONY: slice-check-tools
+slice-check-tools:
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@test -f $(SLICE_NETLIST) || { echo "No netlist at $(SLICE_NETLIST)"; exit 1; }
+	@test -f $(SLICE_SDC) || { echo "No constraints at $(SLICE_SDC)"; exit 1; }
+
+# STAGE REPORTS
+# Slack, worst paths and utilization of one stage, one corner a session.
+slice_report = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(1)_$(2) \
+  SLICE_REPORT_STAGE=$(1) SLICE_REPORT_CORNER=$(2)
+
+# STAGES
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.inputs | slice-check-tools
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/floorplan.done $(SLICE_STAMPS)/place.inputs
+	$(SLICE_ORFS) do-place
+	$(call slice_report,3_place,slow) SLICE_PLACED_DEF=$(SLICE_PLACED_DEF)
+	touch $@
+
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/place.done $(SLICE_STAMPS)/cts.inputs
+	$(SLICE_ORFS) do-cts
+	$(call slice_report,4_cts,slow)
+	$(call slice_report,4_cts,fast)
+	touch $@
+
+# Detailed routing starts only from a global route without overflow, also
+# after the repairs at global route. SLICE_ROUTE_OVERFLOW=allow lets a trial
+# go on past it, and so does a row wdec_slice_flow_overflow in
+# signoff/pending, which keeps a known overflow open. A routed setup miss
+# gets one round of repair on the extracted wires (eco.tcl).
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/cts.done $(SLICE_STAMPS)/route.inputs
+	rm -f $(SLICE_REPORTS)/congestion*.rpt
+	$(SLICE_ORFS) do-5_1_grt
+	@if grep -l "congestion:" $(addprefix $(SLICE_REPORTS)/,congestion.rpt congestion_post_*.rpt) 2>/dev/null; then \
+	  echo "Global route overflows in the reports above."; \
+	  [ "$(SLICE_ROUTE_OVERFLOW)" = allow ] || grep -q "^wdec_slice_flow_overflow " $(SLICE_PROJECT)/signoff/pending; fi
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call slice_report,5_route,slow)
+	$(call slice_report,5_route,fast)
+	rm -f $(SLICE_RESULTS)/5_4_eco.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(SLICE_RESULTS)/5_4_eco.odb ]; then \
+	  cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb && \
+	  cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc && \
+	  $(call slice_report,5_route,slow) && $(call slice_report,5_route,fast); fi
+	touch $@
+
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/final.inputs
+	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+	touch $@
+
+.PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture
+slice-floorplan: $(SLICE_STAMPS)/floorplan.done
+slice-place: $(SLICE_STAMPS)/place.done
+slice-cts: $(SLICE_STAMPS)/cts.done
+slice-route: $(SLICE_STAMPS)/route.done
+slice-final: $(SLICE_STAMPS)/final.done
+
+# ABSTRACT FOR THE TOP
+# One session for the LEF and one for each corner's timing view, because a
+# session with several corners gives every view the slow clock-to-output.
+slice_stage_2_floorplan = floorplan
+slice_stage_3_place = place
+slice_stage_4_cts = cts
+slice_stage_5_route = route
+slice_stage_6_final = final
+
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/$(slice_stage_$(SLICE_VIEW_STAGE)).done $(SLICE_STAMPS)/views.inputs
+	mkdir -p $(SLICE_VIEWS)
+	for corner in lef slow fast typical; do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) || exit 1; \
+	done
+	echo "$(SLICE_VIEW_STAGE)" > $(SLICE_VIEWS)/STAGE
+	touch $@
+
+slice-views: $(SLICE_STAMPS)/views.done
+
+# PICTURE
+# The router's database is not readable by the open tool, so the picture is
+# drawn from the placed DEF.
+$(SLICE_WORK)/slice_placed.png: $(SLICE_STAMPS)/place.done $(SLICE_FLOW_DIR)/picture.tcl
+	$(SLICE_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(SLICE_FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen
+
+slice-picture: $(SLICE_WORK)/slice_placed.png
+
+# IR FEED POINTS
+# The stacks of the grid, for the sign-off configuration of the slice.
+$(SLICE_WORK)/stack_sources.toml: $(SLICE_STAMPS)/views.done $(SLICE_COMMON_DIR)/stack_grid.tcl $(SLICE_FLOW_DIR)/stack_sources.tcl
+	tclsh $(SLICE_FLOW_DIR)/stack_sources.tcl $(SLICE_VIEWS)/wdec_slice.lef > $@
+
+.PHONY: slice-stack-sources
+slice-stack-sources: $(SLICE_WORK)/stack_sources.toml
+
+# PIN ACCESS
+# Two slices on a small die, placed as the top places them, and every signal
+# pin of the abstract must get an access point from the router.
+SLICE_ACCESS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SLICE_VIEWS)/wdec_slice.lef
+
+.PHONY: slice-access
+slice-access: $(SLICE_STAMPS)/views.done
+	mkdir -p $(SLICE_WORK)/access
+	cd $(SLICE_WORK)/access && SLICE_ACCESS_LEFS='$(SLICE_ACCESS_LEFS)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR) -no_init -no_splash -exit -threads $(SLICE_THREADS) $(SLICE_FLOW_DIR)/access.tcl > access.log 2>&1 || \
+	  { grep -m 3 "ERROR\|Error" access.log | cut -c 1-300; exit 1; }
+	@grep FLW-0840 $(SLICE_WORK)/access/access.log
