@@ -1,0 +1,108 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_PROJECT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# INPUTS
+TOP_WORK ?= $(TOP_PROJECT)/build/top
+TOP_NETLIST ?= $(TOP_PROJECT)/build/synth/wdec_top/synth.v
+TOP_SDC ?= $(TOP_PROJECT)/constraints/top/func.sdc
+TOP_SLICE_VIEWS ?= $(TOP_PROJECT)/build/slice/views
+TOP_PLL_VIEWS ?= $(TOP_PROJECT)/views/pll
+TOP_COMMON_DIR ?= $(TOP_PROJECT)/flow/common
+TOP_STACK_GRID ?= $(TOP_COMMON_DIR)/stack_grid.tcl
+TOP_SLICE_GDS ?= $(TOP_PROJECT)/build/slice/final.gds
+TOP_THREADS := 6
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/wdec_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_PLACED_DEF = $(TOP_WORK)/placed.def
+
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+  TOP_PLL_VIEWS=$(TOP_PLL_VIEWS) STACK_GRID_TCL=$(TOP_STACK_GRID) \
+  SCAN_TCL_DIR=$(TOP_COMMON_DIR) TOP_PLACED_DEF=$(TOP_PLACED_DEF) TOP_SLICE_GDS=$(TOP_SLICE_GDS) \
+  TOP_BUMPS=$(TOP_WORK)/bumps.toml
+
+# STAGE INPUTS
+TOP_VIEW_FILES = $(TOP_SLICE_VIEWS)/wdec_slice.lef $(TOP_SLICE_VIEWS)/wdec_slice_slow.lib \
+  $(TOP_SLICE_VIEWS)/wdec_slice_fast.lib $(TOP_PLL_VIEWS)/npu_pll.lef \
+  $(TOP_PLL_VIEWS)/npu_pll_ss.lib $(TOP_PLL_VIEWS)/npu_pll_ff.lib
+TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_GRID) \
+  $(wildcard $(TOP_COMMON_DIR)/scan*.tcl) $(TOP_FLOW_DIR)/config.mk \
+  $(addprefix $(TOP_FLOW_DIR)/,plan.tcl outline.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl pdn_done.tcl)
+TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl scan_stitch.tcl finish_place.tcl)
+TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl)
+TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk
+TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# reruns on new content and never on a touched date.
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(1) < /dev/null > $@.new
+	@echo "$(PNR) $(TOP_DONT_USE) $(TOP_THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: top-stamp-force
+top-stamp-force:
+
+$(TOP_STAMPS)/%.inputs: top-stamp-force
+	$(call top_stamp,$(TOP_INPUTS_$*))
+
+# STAGES
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.inputs
+	$(TOP_ORFS) do-place
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.inputs
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.inputs
+	$(TOP_ORFS) do-route
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.inputs
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	touch $@
+
+.PHONY: top-floorplan top-place top-cts top-route top-final top-picture
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+
+# PICTURE
+TOP_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TOP_LEFS = $(TOP_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_SLICE_VIEWS)/wdec_slice.lef $(TOP_PLL_VIEWS)/npu_pll.lef
+
+$(TOP_WORK)/top_placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW_DIR)/picture.tcl
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	  TOP_PICTURE_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/picture.tcl
+
+top-picture: $(TOP_WORK)/top_placed.png
+
+# FLOORPLAN CHECK
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_STAMPS)/place.done
+	python3 $(TOP_PROJECT)/scripts/check_floorplan.py --def $(TOP_PLACED_DEF) \
+	  --config $(TOP_FLOW_DIR)/config.mk --lef $(TOP_LEFS)
