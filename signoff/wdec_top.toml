@@ -47,11 +47,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # The scan inputs stand still in functional mode, but are timed against the
-# core clock so that the layout repairs their hold for shift mode.
+# clock of the chain that each starts, so that the layout repairs their hold
+# for shift mode.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -113,14 +113,16 @@ set_false_path -hold -from [get_ports scan_en]
 # the chain that it starts all the same, because the layout repairs hold with
 # this file alone and the chain inputs need that repair in shift mode. Chains
 # 0 to 33 hold core flops, chain 34 APB flops and chain 35 reference flops.
+# The tester holds scan_in still in this mode, so 250 ps outside is enough,
+# and the trunk across the die to the western slices keeps the rest.
 set core_scan_inputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -max 250 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$apb_outside -max 400 [get_ports {scan_in[34]}]
+set_input_delay {*}$apb_outside -max 250 [get_ports {scan_in[34]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[34]}]
 set ref_outside [at_mean_arrival ref_clk]
-set_input_delay {*}$ref_outside -max 400 [get_ports {scan_in[35]}]
+set_input_delay {*}$ref_outside -max 250 [get_ports {scan_in[35]}]
 set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[35]}]
