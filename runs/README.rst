@@ -1,0 +1,131 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is at SS with 5% OCV
+derates, the SDC's uncertainty and, before routing, wires estimated from
+placement. Hold is at FF unless noted. Area is the die. The record named in
+the last column gives the paths, the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - global-route overflow
+     - router DRC
+     - die (um2)
+     - record
+   * - slice-1 place
+     - slice
+     - detailed placement
+     - -6.1
+     - -23.4
+     - +21.6 (SS)
+     -
+     -
+     - 12,346
+     - *Slice, first layout*
+   * - slice-1 cts
+     - slice
+     - clock tree
+     - +1.3
+     - 0
+     - +9.9
+     -
+     -
+     - 12,346
+     - *Slice, first layout*
+   * - slice-1 route
+     - slice
+     - detailed route, GDS
+     - -4.7
+     - -37.1
+     - +9.7
+     - 737 tracks
+     - 0
+     - 12,346
+     - *Slice, first layout*
+   * - top-1 place
+     - top
+     - detailed placement
+     - -68.8
+     - -145.4
+     - +12.4
+     -
+     -
+     - 150,012
+     - *Top, first placement*
+   * - top-2 place
+     - top
+     - detailed placement
+     - -82.4
+     - -186.2
+     - +13.4
+     -
+     -
+     - 150,012
+     - *Top, first placement*
+   * - top-2 cts
+     - top
+     - clock tree
+     - -64.4
+     -
+     - -41.5
+     -
+     -
+     - 150,012
+     - *Top, first placement*
+   * - top-3 place
+     - top
+     - detailed placement
+     - -0.0
+     - -0.0
+     - +15.7
+     -
+     -
+     - 162,574
+     - *Top, second pass*
+   * - top-3 cts
+     - top
+     - clock tree
+     -
+     -
+     - +10.1
+     -
+     -
+     - 162,574
+     - *Top, second pass*
+   * - top-3 route
+     - top
+     - detailed route, stopped
+     - -967 (scan_in[35], before the constraint fix)
+     -
+     - +10.0
+     - 4 tracks
+     - 216 shorts
+     - 162,574
+     - *Top, second pass*
+   * - slice-2 route
+     - slice
+     - detailed route, GDS
+     - +15.2
+     - 0
+     - +7.9
+     - 47 tracks
+     - 0
+     - 13,474
+     - *Slice, second pass*
+   * - top-4 place
+     - top
+     - detailed placement
+     - -12.2
+     - -24.2
+     - +12.8
+     -
+     -
+     - 163,109
+     - *Top, second pass*
