@@ -71,9 +71,12 @@ gate-top:
 	  --logs build/top/logs/asap7/wdec_top/base --pending signoff/pending \
 	  --report $(TOP_REPORTS)/3_top_place.rpt
 
+SLICE_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram7_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
 slice-check-floorplan:
 	python3 scripts/check_floorplan.py --def build/slice/placed.def --config flow/slice/config.mk \
-	  --lef $(ASAP7_LEF)/fakeram7_128x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef
+	  --lef $(SLICE_CHECK_LEFS)
 
 early-synth: synth-slice synth-top
 	$(SIGNOFF) run $(SLICE_CONFIG) --early $(SLICE_SYNTH_DIR)/synth.v -j $(SIGNOFF_THREADS)
