@@ -18,6 +18,9 @@ module wdec_clock_reset (
   // CORE DOMAIN
   output logic core_clk,
   output logic core_reset_n,
+  // Copies of the core reset's last stage: 0 for the stream input's tready,
+  // 1 for core_rst_n_out, 2 + n for weight bus n's valid.
+  output logic [9:0] core_reset_n_copies,
   output logic fabric_clk,
   output logic mac_clk_south,
   output logic mac_clk_north,
@@ -88,10 +91,11 @@ module wdec_clock_reset (
   // flops, time to clear their outputs before the core reset is released.
   assign core_reset_clear_n = rst_n && !(pll_reset && !scan_mode);
 
-  wdec_reset_sync #(.STAGES(4)) u_core_reset_sync (
-    .clk           (core_clk),
-    .async_reset_n (core_reset_clear_n),
-    .reset_n       (core_reset_n)
+  wdec_core_reset_sync #(.STAGES(4), .COPIES(10)) u_core_reset_sync (
+    .clk            (core_clk),
+    .async_reset_n  (core_reset_clear_n),
+    .reset_n        (core_reset_n),
+    .reset_n_copies (core_reset_n_copies)
   );
 
   // APB CLOCK AND RESETS

@@ -4,6 +4,7 @@ module wdec_stream_input
 (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            tready_reset_n, // equals reset_n
 
   // STREAM PORT
   input  logic [SLICES*WORD_BITS-1:0]     s_axis_tdata,
@@ -33,8 +34,10 @@ module wdec_stream_input
   logic                        skid_broadcast;
 
   // Gating with the synchronized reset keeps tready low while the core clock
-  // is stopped in reset, when the ready flop itself cannot be cleared.
-  assign s_axis_tready = ready & reset_n;
+  // is stopped in reset, when the ready flop itself cannot be cleared. The
+  // gate takes its own copy of the core reset, equal to reset_n at every
+  // edge, placed beside the port.
+  assign s_axis_tready = ready & tready_reset_n;
   assign accept = s_axis_tvalid & ready;
 
   // BROADCAST DETECT

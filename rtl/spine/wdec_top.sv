@@ -82,7 +82,9 @@ module wdec_top
   // CLOCKS AND RESETS
   logic                core_clk;
   logic                core_reset_n;
+  logic [9:0]          core_reset_n_copies;
   logic [SLICES-1:0]   slice_reset_n;
+  logic [SLICES-1:0]   link_reset_n;
   logic                status_reset_n;
   logic                apb_clk;
   logic                apb_reset_n;
@@ -148,6 +150,7 @@ module wdec_top
     .held_in_reset       (held_in_reset),
     .core_clk            (core_clk),
     .core_reset_n        (core_reset_n),
+    .core_reset_n_copies (core_reset_n_copies),
     .fabric_clk          (fabric_clk),
     .mac_clk_south       (mac_clk_south),
     .mac_clk_north       (mac_clk_north),
@@ -157,19 +160,24 @@ module wdec_top
   );
 
   // CORE RESET TREE
-  // Each slice and its link take the core reset from a flop of their own,
-  // placed near the slice. The status counters take theirs from another.
+  // Each slice and each link take the core reset from a flop of their own,
+  // so that one lies beside the slice's pin and the other beside the link in
+  // the spine. The status counters take theirs from another. The outputs
+  // that the reset gates at the block's edge take copies of the
+  // synchronizer's last stage.
   always_ff @(posedge core_clk) begin
     slice_reset_n <= {SLICES{core_reset_n}};
+    link_reset_n <= {SLICES{core_reset_n}};
     status_reset_n <= core_reset_n;
   end
 
-  assign core_rst_n_out = core_reset_n;
+  assign core_rst_n_out = core_reset_n_copies[1];
 
   // STREAM INPUT (T1)
   wdec_stream_input u_stream_input (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .tready_reset_n (core_reset_n_copies[0]),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
@@ -201,7 +209,7 @@ module wdec_top
   // LINKS (T2 AND T3)
   wdec_link u_link_0 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[0]),
+    .reset_n    (link_reset_n[0]),
     .write      (link_write[0]),
     .write_data (link_write_data[0]),
     .write_tag  (link_write_tag[0]),
@@ -214,7 +222,7 @@ module wdec_top
 
   wdec_link u_link_1 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[1]),
+    .reset_n    (link_reset_n[1]),
     .write      (link_write[1]),
     .write_data (link_write_data[1]),
     .write_tag  (link_write_tag[1]),
@@ -227,7 +235,7 @@ module wdec_top
 
   wdec_link u_link_2 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[2]),
+    .reset_n    (link_reset_n[2]),
     .write      (link_write[2]),
     .write_data (link_write_data[2]),
     .write_tag  (link_write_tag[2]),
@@ -240,7 +248,7 @@ module wdec_top
 
   wdec_link u_link_3 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[3]),
+    .reset_n    (link_reset_n[3]),
     .write      (link_write[3]),
     .write_data (link_write_data[3]),
     .write_tag  (link_write_tag[3]),
@@ -253,7 +261,7 @@ module wdec_top
 
   wdec_link u_link_4 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[4]),
+    .reset_n    (link_reset_n[4]),
     .write      (link_write[4]),
     .write_data (link_write_data[4]),
     .write_tag  (link_write_tag[4]),
@@ -266,7 +274,7 @@ module wdec_top
 
   wdec_link u_link_5 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[5]),
+    .reset_n    (link_reset_n[5]),
     .write      (link_write[5]),
     .write_data (link_write_data[5]),
     .write_tag  (link_write_tag[5]),
@@ -279,7 +287,7 @@ module wdec_top
 
   wdec_link u_link_6 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[6]),
+    .reset_n    (link_reset_n[6]),
     .write      (link_write[6]),
     .write_data (link_write_data[6]),
     .write_tag  (link_write_tag[6]),
@@ -292,7 +300,7 @@ module wdec_top
 
   wdec_link u_link_7 (
     .clk        (core_clk),
-    .reset_n    (slice_reset_n[7]),
+    .reset_n    (link_reset_n[7]),
     .write      (link_write[7]),
     .write_data (link_write_data[7]),
     .write_tag  (link_write_tag[7]),
@@ -458,15 +466,16 @@ module wdec_top
 
   // WEIGHT VALIDS
   // A slice's outputs hold their last value while the core clock is stopped
-  // in reset, so the valids are gated with the synchronized core reset.
-  assign wt0_valid = wt_valid[0] && core_reset_n;
-  assign wt1_valid = wt_valid[1] && core_reset_n;
-  assign wt2_valid = wt_valid[2] && core_reset_n;
-  assign wt3_valid = wt_valid[3] && core_reset_n;
-  assign wt4_valid = wt_valid[4] && core_reset_n;
-  assign wt5_valid = wt_valid[5] && core_reset_n;
-  assign wt6_valid = wt_valid[6] && core_reset_n;
-  assign wt7_valid = wt_valid[7] && core_reset_n;
+  // in reset, so the valids are gated with the synchronized core reset, each
+  // bus with its own copy of the synchronizer's last stage.
+  assign wt0_valid = wt_valid[0] && core_reset_n_copies[2];
+  assign wt1_valid = wt_valid[1] && core_reset_n_copies[3];
+  assign wt2_valid = wt_valid[2] && core_reset_n_copies[4];
+  assign wt3_valid = wt_valid[3] && core_reset_n_copies[5];
+  assign wt4_valid = wt_valid[4] && core_reset_n_copies[6];
+  assign wt5_valid = wt_valid[5] && core_reset_n_copies[7];
+  assign wt6_valid = wt_valid[6] && core_reset_n_copies[8];
+  assign wt7_valid = wt_valid[7] && core_reset_n_copies[9];
 
   // STATUS COUNTERS
   wdec_status u_status (
