@@ -1,10 +1,16 @@
-include = "signoff/wdec_slice.limits.toml"
+# The power sources are generated from the slice LEF and the stack grid; the
+# run checks that the committed copy equals the one just built.
+include = ["signoff/wdec_slice.limits.toml", "signoff/wdec_slice.power.toml"]
 design = "designs/wdec_slice.json"
 
 [files]
 synth = "build/synth/wdec_slice/synth.v"
 def = "build/slice/final.def"
 gds = "build/slice/final.gds"
+
+[[rebuilt]]
+committed = "signoff/wdec_slice.power.toml"
+built = "build/slice/stack_sources.toml"
 
 # MODES
 [[mode]]
