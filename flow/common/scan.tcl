@@ -182,11 +182,18 @@ namespace eval scan {
         }
       }
     }
+    # A buffer of the gate's threshold voltage stands between it and the
+    # port, as on every other output.
     set gate_name "[string map {[ _ ] {}} $out_port]_gate"
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] $gate_name]
     [$gate findITerm A] connect [port_net $block $test_port]
     [$gate findITerm B] connect $previous_net
-    [$gate findITerm Y] connect $out_net
+    set gated_net [odb::dbNet_create $block "${gate_name}_out"]
+    [$gate findITerm Y] connect $gated_net
+    regexp {_([A-Z]+)$} $gate_master -> vt
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] "${gate_name}_port_buffer"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $out_net
     utl::info FLW 805 "Chain $in_port to $out_port: [llength $order] flops."
     return [llength $order]
   }

@@ -47,6 +47,22 @@ foreach entry $::sram_clock_pins {
   $pin connect $best
   utl::info FLW 831 [format "Clock of %s on %s, %.1f um from its driver." [[$pin getInst] getName] [$best getName] \
     [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+
+  # An SRAM's clock pin is a far larger load than a register's, and the tree
+  # sized the leaf's driver for registers alone: a BUFx2 left with one SRAM
+  # gave 212 ps of slew and put the registers behind it 100 ps late. The
+  # driver is raised to a BUFx12f of its own threshold voltage.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set master_name [[$driver getMaster] getName]
+      if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master_name -> strength vt] && $strength < 12} {
+        set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+        $driver swapMaster $stronger
+        utl::info FLW 832 "Leaf driver [$driver getName] of [[$pin getInst] getName] raised from $master_name to [$stronger getName]."
+      }
+    }
+  }
 }
 
 # REPAIR BEHIND THE TREE

@@ -146,13 +146,17 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/$(slice_stage_$(SLICE_VIEW_STAGE)).d
 slice-views: $(SLICE_STAMPS)/views.done
 
 # PICTURE
-# The router's database is not readable by the open tool, so the picture is
-# drawn from the placed DEF.
+# The router's database is not readable by the open tool, so the pictures are
+# drawn from the placed and the final DEF.
 $(SLICE_WORK)/slice_placed.png: $(SLICE_STAMPS)/place.done $(SLICE_FLOW_DIR)/picture.tcl
 	$(SLICE_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(SLICE_FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  SLICE_PLACED_DEF=$(SLICE_PLACED_DEF) SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen
 
-slice-picture: $(SLICE_WORK)/slice_placed.png
+$(SLICE_WORK)/slice_routed.png: $(SLICE_STAMPS)/final.done $(SLICE_FLOW_DIR)/picture.tcl
+	$(SLICE_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(SLICE_FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  SLICE_PLACED_DEF=$(SLICE_WORK)/final.def SLICE_PICTURE=$@ QT_QPA_PLATFORM=offscreen
+
+slice-picture: $(SLICE_WORK)/slice_placed.png $(SLICE_WORK)/slice_routed.png
 
 # IR FEED POINTS
 # The stacks of the grid, for the sign-off configuration of the slice.
