@@ -27,7 +27,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/wdec_slice_slow.
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/wdec_slice_fast.lib $(TOP_PLL_VIEWS)/npu_pll_ff.lib
 TOP_SLICE_GDS ?= $(TOP_PROJECT)/build/slice/final.gds
 export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
-export GDS_ALLOW_EMPTY = npu_pll
+# The PLL and the slices' SRAMs have no layout of their own here: both are
+# black boxes, taken as their LEF.
+export GDS_ALLOW_EMPTY = (npu_pll|fakeram.*)
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl

@@ -34,8 +34,8 @@ TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_G
   $(wildcard $(TOP_COMMON_DIR)/scan*.tcl) $(TOP_FLOW_DIR)/config.mk \
   $(addprefix $(TOP_FLOW_DIR)/,plan.tcl outline.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl pdn_done.tcl)
 TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl scan_stitch.tcl finish_place.tcl)
-TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl)
-TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk
+TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl report.tcl)
+TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco.tcl
 TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
 
 # CONTENT STAMPS
@@ -54,6 +54,11 @@ top-stamp-force:
 $(TOP_STAMPS)/%.inputs: top-stamp-force
 	$(call top_stamp,$(TOP_INPUTS_$*))
 
+# STAGE REPORTS
+# Slack, worst paths and clock latency of one stage, one corner a session.
+top_report = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=report_$(1)_$(2) \
+  TOP_REPORT_STAGE=$(1) TOP_REPORT_CORNER=$(2)
+
 # STAGES
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
@@ -69,10 +74,20 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.input
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.inputs
 	$(TOP_ORFS) do-cts
+	$(call top_report,4_cts,slow)
+	$(call top_report,4_cts,fast)
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.inputs
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_WORK)/reports/asap7/wdec_top/base/5_4_eco_drc.rpt
 	$(TOP_ORFS) do-route
+	$(call top_report,5_route,slow)
+	$(call top_report,5_route,fast)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+	  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \
+	  $(call top_report,5_route,slow) && $(call top_report,5_route,fast); fi
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.inputs
@@ -99,7 +114,12 @@ $(TOP_WORK)/top_placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW_DIR)/picture.tcl
 	  TOP_PICTURE_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ \
 	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/picture.tcl
 
-top-picture: $(TOP_WORK)/top_placed.png
+$(TOP_WORK)/top_routed.png: $(TOP_STAMPS)/final.done $(TOP_FLOW_DIR)/picture.tcl
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	  TOP_PICTURE_DEF=$(TOP_WORK)/final.def TOP_PICTURE=$@ \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/picture.tcl
+
+top-picture: $(TOP_WORK)/top_placed.png $(TOP_WORK)/top_routed.png
 
 # FLOORPLAN CHECK
 .PHONY: top-check-floorplan

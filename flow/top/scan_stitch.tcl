@@ -66,7 +66,12 @@ proc ::plan::driver {net} {
 foreach {chain flops} $chains {
   set in_net [scan::port_net $block "scan_in\[$chain\]"]
   set out_net [scan::port_net $block "scan_out\[$chain\]"]
-  set gate_input [[::plan::driver $out_net] findITerm B]
+  # The port is driven by a buffer behind the chain's end gate.
+  set end_gate [::plan::driver $out_net]
+  if {[string match *_port_buffer [$end_gate getName]]} {
+    set end_gate [::plan::driver [[$end_gate findITerm A] getNet]]
+  }
+  set gate_input [$end_gate findITerm B]
   for {set moves 1} {$moves < [llength $flops]} {incr moves} {
     set last [::plan::driver [$gate_input getNet]]
     if {$last eq "" || ![string match *first_stage* [$last getName]]} {

@@ -1,0 +1,166 @@
+# POST-ROUTE REPAIR
+# One round of setup and hold repair on the routed top, timed on the
+# extraction of the route reports at both corners. The project's constraints
+# are read, not the stage's copy, so that the port budgets count from the
+# routed clock arrivals. Nothing is written when both checks already meet.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Every cell with its master, place and orientation, and every net with its
+# pins, to find what the repair changed.
+proc places {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $found
+}
+proc pins {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set found [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+    }
+  }
+  return $found
+}
+
+# ROUTED PARASITICS
+# Read from the route reports' extraction. Extracting here would drop the
+# router's patches from the database that is written at the end.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
+}
+
+# PLACES AND PINS BEFORE THE CHANGES
+set places_before [places $block]
+set pins_before [pins $block]
+
+# CLOCK BALANCE
+# The slices' registers see the clock at their clock pin's arrival plus the
+# slice's own tree, which the slow timing view gives as a table over the
+# pin's slew. The top's register tree routes faster than it was estimated
+# when the slice pins were aimed (38 ps in the first routed top), and the
+# slice trunk about as estimated, so the routed slices' registers see the
+# clock after the top's, and each weight bus's registers spread over more
+# than 5% of the period. Whole delay buffers go ahead of the top's register
+# tree, as cts_repair.tcl put them, until the means are within half a buffer.
+set view [open $::env(TOP_SLICE_SLOW_LIB)]
+set view_text [read $view]
+close $view
+set pattern {timing_type\s*:\s*"?max_clock_tree_path"?\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"}
+if {![regexp $pattern $view_text -> template values]} {
+  utl::error FLW 972 "The slice's slow view has no max_clock_tree_path table."
+}
+regexp [format {lu_table_template\s*\(\s*%s\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"} $template] $view_text -> slews
+set slews [split [string map {" " ""} $slews] ","]
+set values [split [string map {" " ""} $values] ","]
+proc slice_tree_latency {slew} {
+  upvar #0 slews slews values values
+  for {set index 1} {$index < [llength $slews]} {incr index} {
+    set low [lindex $slews [expr {$index - 1}]]
+    set high [lindex $slews $index]
+    if {$slew <= $high || $index == [llength $slews] - 1} {
+      set share [expr {($slew - $low) / ($high - $low)}]
+      set before [lindex $values [expr {$index - 1}]]
+      return [expr {$before + $share * ([lindex $values $index] - $before)}]
+    }
+  }
+}
+proc register_means {} {
+  set top {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend top [get_property $pin arrival_max_rise]
+    }
+  }
+  set slices {}
+  foreach pin [get_pins u_slice_*/clk] {
+    lappend slices [expr {[get_property $pin arrival_max_rise] + [slice_tree_latency [get_property $pin slew_max]]}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]]
+}
+lassign [register_means] top_mean slice_mean
+set delays [lsort [lmap inst [get_cells register_clock_delay*] {get_full_name $inst}]]
+set first ""
+foreach name $delays {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction==output"]
+  if {![string match register_clock_delay* [get_full_name [get_cells -of_objects $driver]]]} {
+    set first $name
+  }
+}
+set balance [expr {$first ne "" && $slice_mean - $top_mean > 10.0}]
+utl::info FLW 973 [format "Routed clock: top registers at %.1f ps, slice registers at %.1f ps." $top_mean $slice_mean]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 970 [format "Routed top before the repair: setup %.1f ps, hold %.1f ps." $setup $hold]
+if {$setup >= 0 && $hold >= 0 && !$balance} {
+  exit
+}
+
+# REPAIR
+# Hold is repaired to a small margin, since flat timing reads hold inside a
+# slice some picoseconds worse than the slice's view does.
+remove_fillers
+global_route -start_incremental
+# One buffer at a time, until the gap is under half of what the last one
+# closed; the new nets are timed without wires until they are routed.
+set added 0
+while {$balance && $added < 6} {
+  set gap [expr {$slice_mean - $top_mean}]
+  set first [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $first/A] \
+    -buffer_name register_clock_delay_eco -net_name register_clock_delay_eco]]
+  incr added
+  lassign [register_means] top_mean slice_mean
+  set step [expr {$gap - ($slice_mean - $top_mean)}]
+  utl::info FLW 974 [format "Delay buffer %d: top registers at %.1f ps, slice registers at %.1f ps." $added $top_mean $slice_mean]
+  if {$slice_mean - $top_mean < $step / 2} {
+    break
+  }
+}
+repair_timing -setup_margin 5 -hold_margin 5
+detailed_placement
+
+# The wires of every net whose pins changed or moved are taken out, and the
+# router lays them again.
+set moved {}
+dict for {name place} [places $block] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend moved $name
+  }
+}
+set nets [dict create]
+dict for {name terms} [pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+    dict set nets $name [$block findNet $name]
+  }
+}
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 971 "Routing [dict size $nets] nets again after the repair ([llength $moved] cells new or moved)."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
