@@ -30,15 +30,15 @@ validate:
 
 # BENCH
 # Each level writes to its own folder under build/signoff/. Mutants run since
-# the first landing whose benches passed.
+# the first landing whose benches passed, coverage since the first routed top.
 .PHONY: bench model-test
 bench: validate
-	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.bench
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.bench
+	$(SIGNOFF) run $(SLICE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.bench
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.bench
 
 PYTEST ?= /usr/bin/python3 -m pytest
 model-test:
-	$(PYTEST) -q -p no:cacheprovider model
+	$(PYTEST) -q -p no:cacheprovider model tests/scripts
 
 # EARLY CONSTRAINT CHECKS
 # On the placed DEF of each level, as CI places it. The layout reads the
@@ -61,15 +61,32 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 .PHONY: gate-slice gate-top slice-check-floorplan
 SLICE_REPORTS := build/slice/reports/asap7/wdec_slice/base
 TOP_REPORTS := build/top/reports/asap7/wdec_top/base
+# A post-route repair writes a router report of its own, which then counts.
+gate_reports = $(if $(filter place,$(2)),$(1)/3_top_place.rpt,$(1)/5_route_slow.rpt $(1)/5_route_fast.rpt)
+gate_drc = $(if $(filter route final,$(2)),$(wildcard $(1)/5_4_eco_drc.rpt))
 gate-slice:
 	python3 scripts/layout_gate.py --level wdec_slice --stage $(CI_SLICE_STAGE) \
 	  --logs build/slice/logs/asap7/wdec_slice/base --pending signoff/pending \
-	  --report $(SLICE_REPORTS)/5_route_slow.rpt $(SLICE_REPORTS)/5_route_fast.rpt
+	  --report $(SLICE_REPORTS)/5_route_slow.rpt $(SLICE_REPORTS)/5_route_fast.rpt \
+	  --drc-report $(call gate_drc,$(SLICE_REPORTS),$(CI_SLICE_STAGE))
 
 gate-top:
 	python3 scripts/layout_gate.py --level wdec_top --stage $(CI_TOP_STAGE) \
 	  --logs build/top/logs/asap7/wdec_top/base --pending signoff/pending \
-	  --report $(TOP_REPORTS)/3_top_place.rpt
+	  --report $(call gate_reports,$(TOP_REPORTS),$(CI_TOP_STAGE)) \
+	  --drc-report $(call gate_drc,$(TOP_REPORTS),$(CI_TOP_STAGE))
+
+# LAYOUT CHECKS OF THE SIGN-OFF
+# On the final layout of each level: legal placement, supplies joined, nets
+# routed without opens or shorts, and the committed power sources equal to
+# those that the layout gives. A run with --only is no sign-off, and each
+# writes to a folder of its own.
+.PHONY: layout-checks-slice layout-checks-top
+layout-checks-slice: slice-stack-sources
+	$(SIGNOFF) run $(SLICE_CONFIG) --only rebuilt,placement,grid,routing -j $(SIGNOFF_THREADS) --out build/signoff/wdec_slice.layout
+
+layout-checks-top:
+	$(SIGNOFF) run $(TOP_CONFIG) --only rebuilt,placement,grid,routing -j $(SIGNOFF_THREADS) --out build/signoff/wdec_top.layout
 
 SLICE_CHECK_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -90,6 +107,7 @@ signoff: validate
 	$(MAKE) synth-slice
 	$(MAKE) slice-final
 	$(MAKE) slice-views
+	$(MAKE) slice-stack-sources
 	$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) synth-top
 	$(MAKE) top-final
@@ -100,7 +118,7 @@ signoff: validate
 # the last DEF that it wrote is proved equal to the RTL. Raise a stage here
 # once the level passes it.
 CI_SLICE_STAGE ?= final
-CI_TOP_STAGE ?= place
+CI_TOP_STAGE ?= final
 layout_def = $(if $(filter final,$(1)),final.def,placed.def)
 
 .PHONY: ci
@@ -110,6 +128,7 @@ ci: model-test bench
 	$(MAKE) early-slice
 	$(MAKE) slice-check-floorplan
 	$(MAKE) gate-slice
+	$(MAKE) layout-checks-slice
 	$(MAKE) equiv-slice-layout SLICE_EQUIV_DEF=build/slice/$(call layout_def,$(CI_SLICE_STAGE))
 	$(MAKE) slice-views
 	$(MAKE) synth-top
@@ -117,5 +136,7 @@ ci: model-test bench
 	$(MAKE) early-top
 	$(MAKE) top-check-floorplan
 	$(MAKE) gate-top
+	$(MAKE) layout-checks-top
+	$(MAKE) check-flat
 	$(MAKE) equiv-top-layout TOP_EQUIV_DEF=build/top/$(call layout_def,$(CI_TOP_STAGE))
 	@echo "ci: every step passed"

@@ -112,3 +112,37 @@ check-clocks-top: check-netlist-slice check-netlist-top
 	  CLOCK_INTERFACES='$(CHECK_TOP_INTERFACES)' \
 	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CHECK_BUILD)/clocks/top.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/top.log; exit $$status
+
+# FLAT TIMING
+# The top with each slice's routed netlist linked in and its parasitics read
+# under its instance, one session a corner and mode, side by side. Each
+# report is build/checks/flat/MODE_CORNER.log; the summary lists every group
+# with negative slack.
+CHECK_FAST_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+flat_libs_slow = $(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS) views/pll/npu_pll_ss.lib
+flat_libs_fast = $(CHECK_FAST_LIBS) $(CHECK_SRAM_LIBS) views/pll/npu_pll_ff.lib
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+.PHONY: check-flat $(addprefix check-flat-,$(FLAT_RUNS))
+check-flat: check-netlist-slice check-netlist-top
+	$(call check_inputs,$(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
+	@mkdir -p $(CHECK_BUILD)/flat
+	@status=0; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory check-flat-$$run > $(CHECK_BUILD)/flat/$$run.out 2>&1 & \
+	done; wait; \
+	for run in $(FLAT_RUNS); do \
+	  grep -q "^flat: done" $(CHECK_BUILD)/flat/$$run.log || status=1; \
+	  grep -A 60 "^flat: mode" $(CHECK_BUILD)/flat/$$run.log; grep "^flat: FAIL\|^flat: missing\|^flat: .* not set" $(CHECK_BUILD)/flat/$$run.log; \
+	done; exit $$status
+
+$(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
+	FLAT_LIBS='$(flat_libs_$(word 2,$(subst _, ,$*)))' \
+	  FLAT_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)' FLAT_SPEFS='$(CHECK_TOP_SPEFS)' \
+	  FLAT_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc FLAT_MODE=$(word 1,$(subst _, ,$*)) \
+	  FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_WORK=$(CHECK_BUILD)/flat \
+	  $(CHECK_TIMER) -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/flat/$*.log 2>&1

@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--stage", required=True, choices=sorted(STAGES))
     parser.add_argument("--pending", required=True, type=pathlib.Path)
     parser.add_argument("--report", required=True, type=pathlib.Path, nargs="+")
+    parser.add_argument("--drc-report", type=pathlib.Path, nargs="*", default=[],
+                        help="router reports of later rounds (a post-route repair), whose violations count too")
     args = parser.parse_args()
 
     listed = pending_keys(args.pending)
@@ -91,6 +93,12 @@ def main():
     if args.stage in ("route", "final"):
         route = read_metrics(args.logs, "route")
         errors = metric(route, "detailedroute__route__drc_errors")
+        for path in args.drc_report:
+            if not path.is_file():
+                raise SystemExit(f"FAIL router report {path} is missing")
+            later = sum(1 for line in path.read_text().splitlines() if line.startswith("violation type"))
+            print(f"     {path.name}: {later} router violations")
+            errors = later
         key = f"{args.level}_flow_drc"
         if errors == 0:
             print(f"PASS {key}: no router violation")
