@@ -192,11 +192,16 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
      - 345
 
 The minimum delays are 0, so the slice meets hold on every input without help
-from the top's clock to output. ``scan_en`` stands still in ``func`` and is
-bounded at one period like the top's asynchronous inputs. ``scan_in`` stands
-still too, but gets 400 ps against the core clock at both levels, because the
-layout repairs hold with the functional constraints alone and the chain
-inputs need that repair in ``shift``. In ``shift`` every port has 3.0 ns
+from the top's clock to output. ``scan_en`` stands still in ``func``. The top
+bounds it at one period from its own port to every scan enable, flat. The
+trunk to the western slices takes about 290 ps of that, so the slice bounds
+its own part at 440 ps from its port; with a whole period, the slice's tree
+took 560 ps and the flat path missed by 98.3 ps. ``scan_in`` stands
+still too, but is timed against the clock of its chain, because the layout
+repairs hold with the functional constraints alone and the chain inputs need
+that repair in ``shift``. The slice gives its ``scan_in`` 400 ps outside; the
+top gives its own ``scan_in`` ports 150 ps, which leaves the scan trunk across
+the die to the western slices the rest of the slice's share. In ``shift`` every port has 3.0 ns
 outside against ``scan_clk``, as at the top.
 
 The same numbers stand in the slice's constraints and in its sign-off

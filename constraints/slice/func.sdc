@@ -59,7 +59,10 @@ set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 
 # scan_en stands still in functional mode but is not held by case analysis,
-# so that its paths to the scan flops are timed. It is bounded like any other
-# asynchronous input, and hold is left to shift mode.
-set_max_delay 820 -ignore_clock_latency -from [get_ports scan_en]
+# so that its paths to the scan flops are timed, and hold is left to shift
+# mode. The top bounds it at one period from its own port, across the trunk
+# to the western slices (about 290 ps) and the slice's tree. The slice takes
+# 440 ps of that: with the whole period here, its tree took 560 ps and the
+# flat path missed by 98.3 ps at SS.
+set_max_delay 440 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]

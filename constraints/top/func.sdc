@@ -104,7 +104,8 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # scan_en stands still in functional mode but is not held by case analysis,
 # so that its paths to the scan flops are timed. It is bounded like the
-# resets, and hold is left to shift mode.
+# resets, and hold is left to shift mode. Flat, the bound covers the trunk to
+# the slices and each slice's own tree to its scan enables.
 set_max_delay 820 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
@@ -113,16 +114,18 @@ set_false_path -hold -from [get_ports scan_en]
 # the chain that it starts all the same, because the layout repairs hold with
 # this file alone and the chain inputs need that repair in shift mode. Chains
 # 0 to 33 hold core flops, chain 34 APB flops and chain 35 reference flops.
-# The tester holds scan_in still in this mode, so 250 ps outside is enough,
-# and the trunk across the die to the western slices keeps the rest.
+# The tester holds scan_in still in this mode, so the bound outside is only
+# there to keep the trunks short: 150 ps leaves the trunk across the die to
+# the western slices what it takes (it missed by 36.6 ps at 250 ps after the
+# clock tree of run top-5).
 set core_scan_inputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 250 $core_scan_inputs
+set_input_delay {*}$core_outside -max 150 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_input_delay {*}$apb_outside -max 250 [get_ports {scan_in[34]}]
+set_input_delay {*}$apb_outside -max 150 [get_ports {scan_in[34]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[34]}]
 set ref_outside [at_mean_arrival ref_clk]
-set_input_delay {*}$ref_outside -max 250 [get_ports {scan_in[35]}]
+set_input_delay {*}$ref_outside -max 150 [get_ports {scan_in[35]}]
 set_input_delay {*}$ref_outside -min 0 [get_ports {scan_in[35]}]
