@@ -20,6 +20,7 @@ help:
 	@echo "equiv-slice equiv-top    synthesized netlists against the RTL"
 	@echo "equiv-slice-layout equiv-top-layout    laid-out netlists against the RTL"
 	@echo "signoff                  every level from RTL to GDS, then sign-off"
+	@echo "own-checks               the project's own checks on both final layouts"
 	@echo "ci                       what continuous integration runs"
 
 # CONFIGURATIONS
@@ -113,6 +114,20 @@ signoff: validate
 	$(MAKE) top-final
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_THREADS)
 
+# OWN CHECKS
+# What the sign-off command does not measure, on the final layouts of both
+# levels: the threshold-voltage share, the slice's utilization, clock
+# insertion and port-register spread flat, a scan shift through every chain,
+# a four-state run after reset, and flat timing across the levels.
+.PHONY: own-checks
+own-checks:
+	$(MAKE) check-vt
+	$(MAKE) check-utilization
+	$(MAKE) check-clocks
+	$(MAKE) check-scan
+	$(MAKE) check-fourstate
+	$(MAKE) check-flat
+
 # CONTINUOUS INTEGRATION
 # The layout goes as far as each level has reached so far, and the netlist of
 # the last DEF that it wrote is proved equal to the RTL. Raise a stage here
@@ -137,6 +152,6 @@ ci: model-test bench
 	$(MAKE) top-check-floorplan
 	$(MAKE) gate-top
 	$(MAKE) layout-checks-top
-	$(MAKE) check-flat
+	$(MAKE) own-checks
 	$(MAKE) equiv-top-layout TOP_EQUIV_DEF=build/top/$(call layout_def,$(CI_TOP_STAGE))
 	@echo "ci: every step passed"
