@@ -183,7 +183,8 @@ namespace eval scan {
       }
     }
     # A buffer of the gate's threshold voltage stands between it and the
-    # port, as on every other output.
+    # port, as on every other output. The first layout with it lost it to the
+    # repairs, so it is kept from them.
     set gate_name "[string map {[ _ ] {}} $out_port]_gate"
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] $gate_name]
     [$gate findITerm A] connect [port_net $block $test_port]
@@ -194,6 +195,8 @@ namespace eval scan {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] "${gate_name}_port_buffer"]
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $out_net
+    # The repairs take out buffers that they did not put in themselves.
+    $buffer setDoNotTouch 1
     utl::info FLW 805 "Chain $in_port to $out_port: [llength $order] flops."
     return [llength $order]
   }
