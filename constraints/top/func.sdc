@@ -19,6 +19,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # stay at 0.
 set_case_analysis 0 [get_ports scan_mode]
 
+# Each slice holds its scan outputs at 0 while scan_mode is 0, by the gate at
+# each chain's end. Its timing views are written with scan_mode free, so
+# that they carry the scan arcs for shift mode, and show that only as arcs:
+# the same 0 is set on the slices' scan output pins here.
+set_case_analysis 0 [get_pins u_slice_*/scan_out*]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

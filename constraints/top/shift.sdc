@@ -90,14 +90,15 @@ set_max_delay 180 -from [get_ports psum_in[*]] -to [get_ports psum_out[*]]
 # are bounded as in the functional mode, at one core period, and hold is not
 # checked across them: with the generated clocks of one source, the reference
 # flag into the APB synchronizer read -1.8 ps of hold at FF in flat timing.
+# The PLL reset, which crosses from the reference group into the core reset
+# synchronizer in the functional mode, is masked by scan_mode here, so that
+# pair has no path.
 set_max_delay 820 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_apb_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_apb_clk]
 set_max_delay 820 -ignore_clock_latency -from [get_clocks scan_ref_clk] -to [get_clocks scan_apb_clk]
 set_false_path -hold -from [get_clocks scan_ref_clk] -to [get_clocks scan_apb_clk]
 set_max_delay 820 -ignore_clock_latency -from [get_clocks scan_apb_clk] -to [get_clocks scan_ref_clk]
 set_false_path -hold -from [get_clocks scan_apb_clk] -to [get_clocks scan_ref_clk]
-set_max_delay 820 -ignore_clock_latency -from [get_clocks scan_ref_clk] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks scan_ref_clk] -to [get_clocks scan_clk]
 
 # ASYNCHRONOUS INPUTS
 # The PLL is held in reset, but its lock output has no timing arc and still

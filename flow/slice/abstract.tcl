@@ -171,14 +171,18 @@ if {$corner eq "lef"} {
 } else {
   # TIMING VIEW OF ONE CORNER
   # The SDC is read without set_driving_cell, which would otherwise count the
-  # clock port's driver into every arc.
+  # clock port's driver into every arc, and with scan_mode free, so that the
+  # view carries the scan outputs' arcs that the top times in shift. With
+  # scan_mode held at 0 the chain-end gates hold scan_out at 0, the view had
+  # no arc on scan_out, and the top's 32 slice scan outputs were unconstrained
+  # endpoints in both modes. The top's functional constraints hold them at 0.
   set stage_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
   set sdc_text [read $stage_sdc]
   close $stage_sdc
   set view_sdc_name $::env(OBJECTS_DIR)/abstract_$corner.sdc
   set view_sdc [open $view_sdc_name w]
   foreach line [split $sdc_text "\n"] {
-    if {![string match "set_driving_cell*" $line]} {
+    if {![string match "set_driving_cell*" $line] && ![regexp {^set_case_analysis .*scan_mode} $line]} {
       puts $view_sdc $line
     }
   }
