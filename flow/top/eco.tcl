@@ -102,7 +102,38 @@ utl::info FLW 973 [format "Routed clock: top registers at %.1f ps, slice registe
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 970 [format "Routed top before the repair: setup %.1f ps, hold %.1f ps." $setup $hold]
-if {$setup >= 0 && $hold >= 0 && !$balance} {
+# SHIFT HOLD
+# Endpoints that shift_hold.tcl found under its margin in shift, where the
+# functional setup slack leaves room, get a buffer at the endpoint itself,
+# so that no other load of the net is slowed: a hold repair run in shift
+# buffered s_axis_tvalid and cost functional setup 32.6 ps.
+set shift_fixes {}
+if {[info exists ::env(TOP_SHIFT_HOLD)] && [file exists $::env(TOP_SHIFT_HOLD)]} {
+  set channel [open $::env(TOP_SHIFT_HOLD)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line name slack
+    set pin [get_pins $name]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      # A slice's scan inputs hang on the placed scan trunks, which stay as
+      # they were built.
+      utl::warn FLW 978 [format "Shift hold at %s (%.1f ps) left: a slice pin on a scan trunk." $name $slack]
+      continue
+    }
+    set room [get_property $pin slack_max]
+    if {$room > 40.0} {
+      lappend shift_fixes $name
+    } else {
+      utl::warn FLW 976 [format "Shift hold at %s (%.1f ps) left: functional setup slack %.1f ps." $name $slack $room]
+    }
+  }
+  close $channel
+}
+
+if {$setup >= 0 && $hold >= 0 && !$balance && [llength $shift_fixes] == 0} {
   exit
 }
 
@@ -125,6 +156,16 @@ while {$balance && $added < 6} {
   if {$slice_mean - $top_mean < $step / 2} {
     break
   }
+}
+set index 0
+foreach name $shift_fixes {
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+    -buffer_name shift_hold_eco -net_name shift_hold_eco]
+  set_dont_touch $buffer
+  incr index
+}
+if {$index > 0} {
+  utl::info FLW 977 "Buffered $index shift hold endpoints."
 }
 repair_timing -setup_margin 5 -hold_margin 5
 detailed_placement

@@ -35,7 +35,8 @@ TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_G
   $(addprefix $(TOP_FLOW_DIR)/,plan.tcl outline.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl pdn_done.tcl)
 TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl scan_stitch.tcl finish_place.tcl)
 TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl report.tcl)
-TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco.tcl
+TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/shift_hold.tcl \
+  $(TOP_PROJECT)/constraints/top/shift.sdc
 TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
 
 # CONTENT STAMPS
@@ -84,6 +85,15 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.inputs
 	$(call top_report,5_route,slow)
 	$(call top_report,5_route,fast)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+	  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \
+	  $(call top_report,5_route,slow) && $(call top_report,5_route,fast); fi
+	rm -f $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=5_5_shift_hold \
+	  TOP_SHIFT_HOLD=$(TOP_WORK)/shift_hold.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
+	  TOP_SHIFT_HOLD=$(TOP_WORK)/shift_hold.txt
 	if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
 	  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \

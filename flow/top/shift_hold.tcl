@@ -1,0 +1,32 @@
+# SHIFT HOLD ENDPOINTS
+# The routed top timed in shift at both corners, on the extraction of the
+# route reports. Every endpoint whose hold slack is under the margin is
+# written with its slack to TOP_SHIFT_HOLD, for the post-route repair, which
+# works in the functional mode and so never sees these checks itself. The
+# margin covers the sign-off's own extraction, which read the stream inputs'
+# hold in shift 4.5 ps worse than this session (-1.0 against +3.5 ps, top-10).
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] shift.sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
+}
+
+set margin 10.0
+set channel [open $::env(TOP_SHIFT_HOLD) w]
+set count 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path_end endpoint]
+  if {[sta::Pin_is_top_level_port $pin]} {
+    continue
+  }
+  puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path_end slack]]
+  incr count
+}
+close $channel
+utl::info FLW 975 [format "Shift: %d endpoints under %.1f ps of hold slack, worst %.1f ps." $count $margin \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
