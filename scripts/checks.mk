@@ -117,7 +117,8 @@ check-clocks-top: check-netlist-slice check-netlist-top
 # The top with each slice's routed netlist linked in and its parasitics read
 # under its instance, one session a corner and mode, side by side. Each
 # report is build/checks/flat/MODE_CORNER.log; the summary lists every group
-# with negative slack.
+# with negative slack, and negative slack fails unless signoff/pending lists
+# it as wdec_top_flat_MODE_CORNER_setup or _hold.
 CHECK_FAST_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
   $(CHECK_ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
@@ -138,6 +139,12 @@ check-flat: check-netlist-slice check-netlist-top
 	for run in $(FLAT_RUNS); do \
 	  grep -q "^flat: done" $(CHECK_BUILD)/flat/$$run.log || status=1; \
 	  grep -A 60 "^flat: mode" $(CHECK_BUILD)/flat/$$run.log; grep "^flat: FAIL\|^flat: missing\|^flat: .* not set" $(CHECK_BUILD)/flat/$$run.log; \
+	done; \
+	for run in $(FLAT_RUNS); do \
+	  grep "^flat: done" $(CHECK_BUILD)/flat/$$run.log > $(CHECK_BUILD)/flat/$$run.summary || continue; \
+	  $(CHECK_PYTHON) $(CHECKS_DIR)/layout_gate.py --level wdec_top --stage place --logs $(CHECK_BUILD)/flat \
+	    --pending $(CHECK_PROJECT)/signoff/pending --key-prefix wdec_top_flat_$$run \
+	    --report $(CHECK_BUILD)/flat/$$run.summary || status=1; \
 	done; exit $$status
 
 $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:

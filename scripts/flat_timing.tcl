@@ -63,25 +63,43 @@ foreach entry [setting FLAT_SPEFS] {
 # blocks whose registers do not count. Flat, the slices' registers would
 # count too and pull the mean 20 to 300 ps later, so each at_mean_arrival in
 # the constraints is read here as the top-level register nearest the mean of
-# the top-level registers alone. The driving cell's library is dropped so
+# the top-level registers alone, with the latencies that the sign-off's
+# helper gives. The driving cell's library is dropped so
 # that the driver comes from the corner that is loaded.
 proc ::flat_reference {clock_name} {
-  set clock [get_clocks $clock_name]
-  set_propagated_clock $clock
+  # The register latencies as the sign-off's own helper measures them (the
+  # constraints source it before they ask for a reference), taken at the
+  # top's registers alone.
+  set_propagated_clock [get_clocks $clock_name]
   set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string first / [get_full_name [get_cells -of_objects $pin]]] < 0} {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne ""} {
-        lappend arrivals [list $arrival $pin]
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    # {corner {pin latency}}, one corner in this session
+    foreach {corner pins} [::clock_arrival::sinks $clock_name] {
+      dict for {pin time} $pins {
+        lappend arrivals [list $time $pin]
       }
     }
+  } elseif {[info commands ::clock_arrival::latencies] ne ""} {
+    # {clock {pin {corner latency}}}
+    set all [::clock_arrival::latencies]
+    if {[dict exists $all $clock_name]} {
+      dict for {pin corners} [dict get $all $clock_name] {
+        lappend arrivals [list [lindex [dict values $corners] 0] $pin]
+      }
+    }
+  } else {
+    fail "the constraints did not load the sign-off's clock arrival helper"
   }
+  set arrivals [lmap entry $arrivals {
+    if {[string first / [get_full_name [get_cells -of_objects [lindex $entry 1]]]] >= 0} continue
+    set entry
+  }]
   if {[llength $arrivals] == 0} {
     return [list -clock $clock_name]
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
-  set best [lindex [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0 1]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [get_full_name [lindex $entry 1]] [lindex $entry 1]}]
+  set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
   return [list -clock $clock_name -reference_pin $best]
 }
 set ::clock_tree_built 1

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--stage", required=True, choices=sorted(STAGES))
     parser.add_argument("--pending", required=True, type=pathlib.Path)
     parser.add_argument("--report", required=True, type=pathlib.Path, nargs="+")
+    parser.add_argument("--key-prefix", help="prefix of the pending keys of the slack items (default LEVEL_flow)")
     parser.add_argument("--drc-report", type=pathlib.Path, nargs="*", default=[],
                         help="router reports of later rounds (a post-route repair), whose violations count too")
     args = parser.parse_args()
@@ -79,8 +80,9 @@ def main():
     failures = 0
 
     # SLACK
+    prefix = args.key_prefix or f"{args.level}_flow"
     for kind, worst in report_slack(args.report).items():
-        key = f"{args.level}_flow_{kind}"
+        key = f"{prefix}_{kind}"
         if worst >= 0:
             print(f"PASS {key}: worst slack {worst:.1f} ps")
         elif key in listed:

@@ -42,3 +42,12 @@ def test_short_after_repair_fails():
 def test_missing_repair_report_fails():
     result = gate("met.rpt", "pending_empty", "no_such_report.rpt")
     assert result.returncode == 1
+
+
+def test_key_prefix_names_the_pending_row():
+    command = [sys.executable, str(ROOT / "scripts" / "layout_gate.py"), "--level", "wdec_top", "--stage", "place",
+               "--logs", str(CASES / "logs"), "--pending", str(CASES / "pending_setup"),
+               "--key-prefix", "wdec_top_flat_func_slow", "--report", str(CASES / "setup_miss.rpt")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL wdec_top_flat_func_slow_setup" in result.stdout
