@@ -700,3 +700,34 @@ from this specification. The workload run prints
 ``FIGURE weights_per_lane_cycle``, the lowest lane's rate over the sustained
 window on uniformly random indices, and the directed latency run prints
 ``FIGURE latency_cycles``.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``7da1f0d``, whose last change
+gave each edge interface that the core reset gates its own copy of the
+reset synchronizer's last stage, after the top's placement missed setup on
+the reset fan-out. Both levels have since been laid out to GDS from it and run
+through the whole sign-off. A later change to the RTL needs a reason from a report, a review or a
+failing test, and is made as an ECO on the frozen layout.
+
+The outline gives these die areas, which join the sign-off limits as the
+goal on ``die_area_um2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - from
+   * - slice
+     - 164.160 x 82.080
+     - 13,474
+     - the cells and SRAMs at 60% utilization after repair (59.6% in the
+       routed slice)
+   * - top
+     - 691.200 x 235.980
+     - 163,109
+     - two rows of four slices with 9.936 um channels, the 61.44 um spine
+       between the rows, and the edge bands for pins and the power grid

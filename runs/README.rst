@@ -129,3 +129,105 @@ the last column gives the paths, the cause and what followed.
      -
      - 163,109
      - *Top, second pass*
+   * - slice-3 route
+     - slice
+     - detailed route, GDS
+     - +9.8
+     - 0
+     - +7.5
+     - 32 tracks
+     - 0
+     - 13,474
+     - *Slice, third pass*
+   * - slice-4 route
+     - slice
+     - detailed route, GDS, whole sign-off
+     - +4.7
+     - 0
+     - +5.5
+     - 54 tracks
+     - 0
+     - 13,474
+     - *Slice, third pass*
+   * - top-5 place
+     - top
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +14.0
+     - -
+     - -
+     - 163,109
+     - *Top, third pass*
+   * - top-5 cts
+     - top
+     - clock tree
+     - -103.9
+     - -1,920.6
+     - -38.3
+     - -
+     - -
+     - 163,109
+     - *Top, third pass*
+   * - top-6 cts
+     - top
+     - clock tree
+     - -36.6
+     - -67.9
+     - +10.6
+     - -
+     - -
+     - 163,109
+     - *Top, third pass*
+   * - top-6 route
+     - top
+     - detailed route, post-route repair, GDS
+     - -14.6, then 0.0
+     - -36.8, then 0
+     - -2.1, then +10.6
+     - -
+     - 0
+     - 163,109
+     - *Top, third pass*
+   * - top-8 route
+     - top
+     - detailed route, post-route repair, GDS
+     - +28.9
+     - 0
+     - +11.0
+     - 79 tracks over the adjusted capacity
+     - 0
+     - 163,109
+     - *Top, third pass*
+   * - top-9 route
+     - top
+     - detailed route, clock balance and repair, GDS, whole sign-off (stopped
+       in drc)
+     - +36.4
+     - 0
+     - +11.0
+     - 79 tracks over the adjusted capacity
+     - 0
+     - 163,109
+     - *Top, third pass*
+   * - top-10 route
+     - top
+     - detailed route, clock balance and repair, GDS, whole sign-off
+       (stopped after slack)
+     - +40.4
+     - 0
+     - +11.4
+     - 95 tracks over the adjusted capacity
+     - 0
+     - 163,109
+     - *Top, third pass*
+   * - top-11 route
+     - top
+     - detailed route, clock balance and repair, shift hold repair, GDS, whole sign-off
+     - +40.4
+     - 0
+     - +11.4
+     - 95 tracks over the adjusted capacity
+     - 0
+     - 163,109
+     - *Top, third pass*
