@@ -160,7 +160,7 @@ the top bench or both.
        it releases the PLL and sets it only after the PLL reset is asserted.
      - top ``+test=apb``, a divider write in every APB cycle around the release
 
-The review also estimated the scheduler window at about 8 for four lanes. The
+The plan also estimated the scheduler window at about 8 for four lanes. The
 cycle model gives 7.35 weights per lane per cycle there, below the aim of 7.4,
 so the specification set W = 10. The RTL has a reorder ring of 12 entries a
 lane, which matches W = 10 in the model because an entry stays two cycles

@@ -131,7 +131,7 @@ registers of one interface within 5% of the period (41 ps) of that mean. Every
 budget below therefore carries 41 ps of skew besides the logic and wire that
 the top puts on the path.
 
-We sized the top's share from the floorplan and from slow-corner delays of the
+The top's share is sized from the floorplan and from slow-corner delays of the
 kit's cells (clock to output of a flip-flop 80 ps, a BUFx4 driving the 10 fF
 port load 62 ps, a lightly loaded buffer 40 to 45 ps, setup 35 ps). The rest
 of the period, less 25 ps of setup uncertainty, is left to the slice.
@@ -139,13 +139,13 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
 - Link inputs. The edge station's output flops (T3) sit in the spine right at
   the slice's north pins. Outside the slice there is their clock to output,
   one buffer that repair may add and a few micrometres of wire, 80 + 45 + 5 +
-  41 = 171 ps in all. We allow 180 ps. ``rst_n`` also comes from a flop of the
+  41 = 171 ps in all. The budget is 180 ps. ``rst_n`` also comes from a flop of the
   top beside the slice and gets the same budget.
 - ``lnk_ready``. The edge station uses it as the load enable of its output
   register and, through its push and pop logic, of its two spare entries,
   about 200 flops in all. Outside the slice there are three levels of buffers
   (135 ps), the enable and push logic (60 ps), the hold multiplexer (40 ps),
-  setup (35 ps) and the skew, 311 ps in all. We allow 400 ps, because the
+  setup (35 ps) and the skew, 311 ps in all. The budget is 400 ps, because the
   slice needs only its flop's clock to output and a port buffer inside.
 - Weight bus outputs. ``wt_data`` leaves the slice's south pins, crosses the
   5 um edge band and is buffered there to the top's pin, which has 287 ps
@@ -156,7 +156,7 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
   allow 380 ps.
 - Status outputs. ``stat_beat`` and ``stat_stall`` feed the status counters in
   the spine, where each one enables a 32-bit Gray counter, and ``stat_err``
-  feeds the APB synchronizers. We allow 450 ps, which covers up to about
+  feeds the APB synchronizers. The budget is 450 ps, which covers up to about
   150 um of buffered wire, the counter's enable tree and setup.
 
 .. list-table::
@@ -208,3 +208,18 @@ The same numbers stand in the slice's constraints and in its sign-off
 configuration. When the top is placed, its own timing against the slice's
 timing view shows whether the top kept to its share, and a budget that proves
 too tight moves here first.
+
+Slice views
+-----------
+
+``make slice-views`` writes the slice's hand-off views from its routed
+database: a LEF whose obstructions leave the top every third M6 track, the
+via-stack positions and the pins, and a Liberty view for each of SS, TT and
+FF, each written in a session with that corner alone and from the slice's
+functional constraints without ``set_driving_cell``. The views are written
+with ``scan_mode`` free, so that they carry the scan inputs' checks and the
+scan outputs' arcs for the top's ``shift`` mode; the top's functional
+constraints hold the slices' ``scan_out`` pins at 0, as the slice's
+chain-end gates do. The netlist and SPEF are the flow's final ones
+(``6_final.v``, ``6_final.spef``), and the GDS is ``build/slice/final.gds``.
+
