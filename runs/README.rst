@@ -141,7 +141,7 @@ the last column gives the paths, the cause and what followed.
      - *Slice, third pass*
    * - slice-4 route
      - slice
-     - detailed route, GDS, whole sign-off
+     - detailed route, GDS, whole sign-off (PASS)
      - +4.7
      - 0
      - +5.5
@@ -223,7 +223,8 @@ the last column gives the paths, the cause and what followed.
      - *Top, third pass*
    * - top-11 route
      - top
-     - detailed route, clock balance and repair, shift hold repair, GDS, whole sign-off
+     - detailed route, clock balance and repair, shift hold repair, GDS,
+       whole sign-off (FAIL on ir and drc)
      - +40.4
      - 0
      - +11.4

@@ -172,3 +172,19 @@ passed all 48 items: setup +34.1 ps, hold +1.9 ps. Flat timing still reads
 -1.0 ps of hold in shift at SS at that slice scan input, which the top's
 sign-off, timing the slice by its view, meets; it is listed under the flat
 check's own key.
+
+Whole sign-off of top-11
+------------------------
+
+The run took 98 minutes on 9 cores and ended ``SIGNOFF FAIL`` with 28 checks
+passed, slack among them (48 of 48 items, setup +34.1 ps, hold +1.9 ps), and
+two failed (excerpts in *Sign-off runs*):
+
+- ir: 2.94% on VDD and 2.79% on VSS, both at a slice's centre, where the
+  run draws that slice's whole own-run power (53.9 mW) at one node. The
+  slice draws it through 549 VDD and 480 VSS via stacks (0.38% in its own
+  run). The top's own cells read at most 0.93% and 1.64%. Listed as a
+  ``tool:`` row; an own check of the top's grid with the slices' current
+  spread over their stacks is still to be written.
+- drc: 1319 markers of M4.W.3 in the 336 windows drawn, the first inside
+  ``u_slice_4``'s area. Not yet traced to their shapes.

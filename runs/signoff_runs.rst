@@ -1,0 +1,117 @@
+Sign-off runs
+=============
+
+Short excerpts of the whole sign-off runs of both levels: each group's
+verdict line (times left out), the verdict, and the main figures. The full
+reports stay in the build folder. ``signoff.csv`` holds the main figures of
+both runs as ``signoff run --record`` wrote them.
+
+Slice, run slice-4
+------------------
+
+``signoff run signoff/wdec_slice.toml -j 3 --record``, 49 minutes, on the
+routed slice-4 built from commit ``b9ebf86`` (the slice's sources have not
+changed since, but for the views' SDC, which the slice's run does not read)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      1 of 1 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures of that run: setup slack +10.2 ps (func, SS), hold slack +5.2 ps
+(FF, both modes), clock latency 247.7 ps and skew 46.9 ps, clock-pin slew
+39.5 ps, port-register skew 21.8 ps, utilization 59.55%, power 53.9 mW
+(38.2 mW of it the SRAMs' Liberty power, an estimate), static IR 0.38%
+(2.654 mV) fed at the top's 549 VDD and 480 VSS via-stack positions, an
+estimate since the SRAMs have typical-only timing views.
+
+Paths that touch the SRAMs are estimates: their timing views are typical
+only, as the run notes.
+
+Top, run top-11
+---------------
+
+``signoff run signoff/wdec_top.toml -j 9 --record``, 98 minutes, on the
+routed top-11 built from commit ``3a1e977``, with the slices as hardened
+blocks (the slice's run above is the one that the levels check read)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      1 of 1 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  ir           1 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  constrained  19 of 19 items passed
+    FAIL  drc          3 of 4 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    fail drop/VDD: 2.9416 % (at most 2), 20.6 mV at u_slice_1 (258.252, 46.17)
+    fail drop/VSS: 2.7909 % (at most 2), 19.5 mV at u_slice_7 (606.876, 189.69)
+    fail rule/M4.W.3: 1319 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (100.18, 183.98) in wdec_top, (100.39, 183.98) in wdec_top, (100.18, 182.44) in wdec_top and 1316 more; stock blocks have none
+    SIGNOFF FAIL wdec_top (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, faults, record
+
+Figures of that run: setup slack +34.1 ps and hold slack +1.9 ps (the
+worst of both modes and all corners, slices timed by their views), power
+454.7 mW (the slices at their own run's 53.9 mW each, and the PLL at its
+2.1 mW), 43,754 timed endpoints.
+
+The ir check draws each slice's power at one node at the slice's centre;
+the top's own cells read at most 6.5 mV (0.93%) on VDD and 11.5 mV (1.64%)
+on VSS in the same run (read from its ir/VDD.voltage.csv and
+ir/VSS.voltage.csv). The drc check ran on 336 of the die's 1680 windows,
+as the sign-off draws them.
