@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_weights_per_lane_cycle"
 min = 7.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 13475

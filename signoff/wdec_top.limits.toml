@@ -84,3 +84,7 @@ min = 7.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 163110
