@@ -59,7 +59,7 @@ def read_lef(paths):
 
 def read_macro(tokens, index, macros):
     name = tokens[index]
-    macro = {"width": None, "height": None, "class": "", "pins": {}}
+    macro = {"width": None, "height": None, "class": "", "subclass": "", "pins": {}}
     macros[name] = macro
     index += 1
     while index < len(tokens):
@@ -72,6 +72,7 @@ def read_macro(tokens, index, macros):
             index += 4
         elif token == "CLASS":
             macro["class"] = tokens[index + 1]
+            macro["subclass"] = tokens[index + 2] if tokens[index + 2] != ";" else ""
             index += 2
         elif token == "PIN":
             index = read_pin(tokens, index + 1, macro)
@@ -141,6 +142,9 @@ def read_def(path):
         "blockages": [],
         "special_layers": {},
         "rows": [],
+        "text": text,
+        "scale": scale,
+        "routed": has_routing(text),
     }
 
     for fields in def_statements(text, "COMPONENTS"):
@@ -171,6 +175,8 @@ def read_def(path):
     for fields in def_statements(text, "NETS"):
         connections = []
         for position, field in enumerate(fields):
+            if field == "+":
+                break
             if field == "(" and position + 3 < len(fields) and fields[position + 3] == ")":
                 instance, pin = fields[position + 1], fields[position + 2]
                 connections.append((instance, unescape(pin) if instance == "PIN" else pin))
@@ -190,6 +196,14 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
         layout["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
     return layout
+
+
+def has_routing(text):
+    header = re.search(r"^NETS \d+ ;", text, re.M)
+    if header is None:
+        return False
+    end = text.find("\nEND NETS", header.end())
+    return re.compile(r"^\s*\+ (?:ROUTED|FIXED|COVER) ", re.M).search(text, header.end(), end) is not None
 
 
 def unescape(name):
@@ -387,20 +401,7 @@ def check_top(layout, macros, settings, report):
     report.check("pll place", in_spine and at_east and pll["status"] in ("FIXED", "FIRM"),
                  f"u_pll at ({pll['x']:.3f} {pll['y']:.3f}), spine {spine_bottom:.3f} to {spine_top:.3f}, east column from {east_column[0]:.3f}")
 
-    halo = (pll_box[0] - PLL_HALO_UM, pll_box[1] - PLL_HALO_UM, pll_box[2] + PLL_HALO_UM, pll_box[3] + PLL_HALO_UM)
-    covered = any(blockage[0] <= halo[0] + 0.001 and blockage[1] <= halo[1] + 0.001
-                  and blockage[2] >= halo[2] - 0.001 and blockage[3] >= halo[3] - 0.001
-                  for blockage in layout["blockages"])
-    intruders = []
-    for name, component in layout["components"].items():
-        macro = macros.get(component["master"])
-        if name == "u_pll" or component["x"] is None or macro is None:
-            continue
-        if macro["class"] != "BLOCK" and overlaps(box(component, macro), halo):
-            intruders.append(name)
-    report.check("pll halo", covered and not intruders,
-                 f"blockage over the {PLL_HALO_UM} um halo {covered}, cells in it {len(intruders)}"
-                 + (f" (first {intruders[0]})" if intruders else ""))
+    check_pll_halo(layout, macros, pll_box, report)
 
     wrong, unplanned, unplaced = [], [], []
     signal_pins = [name for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
@@ -443,6 +444,27 @@ def check_top(layout, macros, settings, report):
                  + (f"; chain {min(broken)}: {broken[min(broken)]}" if broken else "")
                  + (f"; chain {misrouted[0]} takes the wrong slice" if misrouted else ""))
     check_chain_flops(layout, macros, chains, report)
+
+
+def pll_halo(pll_box):
+    return (pll_box[0] - PLL_HALO_UM, pll_box[1] - PLL_HALO_UM, pll_box[2] + PLL_HALO_UM, pll_box[3] + PLL_HALO_UM)
+
+
+def check_pll_halo(layout, macros, pll_box, report):
+    halo = pll_halo(pll_box)
+    covered = any(blockage[0] <= halo[0] + 0.001 and blockage[1] <= halo[1] + 0.001
+                  and blockage[2] >= halo[2] - 0.001 and blockage[3] >= halo[3] - 0.001
+                  for blockage in layout["blockages"])
+    intruders = []
+    for name, component in layout["components"].items():
+        macro = macros.get(component["master"])
+        if name == "u_pll" or component["x"] is None or macro is None:
+            continue
+        if macro["class"] != "BLOCK" and overlaps(box(component, macro), halo):
+            intruders.append(name)
+    report.check("pll halo", covered and not intruders,
+                 f"blockage over the {PLL_HALO_UM} um halo {covered}, cells in it {len(intruders)}"
+                 + (f" (first {intruders[0]})" if intruders else ""))
 
 
 def check_slice_pins(slice_macro, report):
@@ -560,12 +582,571 @@ def check_slice(layout, macros, settings, report):
     check_chain_flops(layout, macros, chains, report)
 
 
+# TECHNOLOGY
+# Routing layers with their default widths, and the fixed vias of the
+# technology LEF. Macros, via rules, sites and rules are read elsewhere.
+
+def read_tech(paths):
+    tech = {"layers": {}, "vias": {}}
+    for path in paths:
+        try:
+            text = open(path, encoding="utf-8", errors="replace").read()
+        except OSError as error:
+            raise ParseError(f"cannot read LEF {path}: {error}")
+        text = re.sub(r"#[^\n]*", "", text)
+        text = re.sub(r'"[^"]*"', '""', text)
+        tokens = text.split()
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "LAYER" and index + 1 < len(tokens):
+                index = read_tech_layer(tokens, index + 1, tech["layers"])
+            elif token == "VIA" and index + 1 < len(tokens):
+                index = read_tech_via(tokens, index + 1, tech["vias"], path)
+            elif token in ("MACRO", "VIARULE", "SITE", "NONDEFAULTRULE", "PROPERTYDEFINITIONS", "UNITS", "SPACING"):
+                index = skip_block(tokens, index)
+            else:
+                index += 1
+    return tech
+
+
+def block_end(tokens, index, name):
+    while index + 1 < len(tokens):
+        if tokens[index] == "END" and tokens[index + 1] == name:
+            return index
+        index += 1
+    raise ParseError(f"LEF block {name} has no END")
+
+
+def skip_block(tokens, index):
+    if tokens[index] in ("PROPERTYDEFINITIONS", "UNITS", "SPACING"):
+        return block_end(tokens, index + 1, tokens[index]) + 2
+    return block_end(tokens, index + 2, tokens[index + 1]) + 2
+
+
+def read_tech_layer(tokens, index, layers):
+    name = tokens[index]
+    end = block_end(tokens, index + 1, name)
+    layer = {"type": None, "width": None}
+    for position in range(index + 1, end):
+        if tokens[position] == "TYPE" and layer["type"] is None:
+            layer["type"] = tokens[position + 1]
+        elif tokens[position] == "WIDTH" and layer["width"] is None and tokens[position + 2] == ";":
+            layer["width"] = float(tokens[position + 1])
+    layers[name] = layer
+    return end + 2
+
+
+def read_tech_via(tokens, index, vias, path):
+    name = tokens[index]
+    end = block_end(tokens, index + 1, name)
+    shapes, layer, position = [], None, index + 1
+    while position < end:
+        token = tokens[position]
+        if token == "LAYER":
+            layer = tokens[position + 1]
+            position += 2
+        elif token == "RECT":
+            if tokens[position + 1] == "MASK":
+                position += 2
+            values = [float(value) for value in tokens[position + 1:position + 5]]
+            shapes.append((layer, min(values[0], values[2]), min(values[1], values[3]),
+                           max(values[0], values[2]), max(values[1], values[3])))
+            position += 5
+        elif token == "POLYGON":
+            stop = tokens.index(";", position)
+            values = [float(value) for value in tokens[position + 1:stop] if value != "MASK"]
+            shapes.append((layer, min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+            position = stop
+        elif token == "VIARULE":
+            raise ParseError(f"{path}: via {name} is given by rule parameters, which are not read")
+        else:
+            position += 1
+    vias[name] = shapes
+    return end + 2
+
+
+# WIRING
+# Shapes of the special and regular wiring, in microns. A special wire ends
+# at its points, a regular wire half its width beyond them, unless a point
+# gives its own extension. A polygon counts as its bounding box.
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+PATH_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def turn(x, y, orient):
+    return {
+        "N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+        "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x),
+    }[orient]
+
+
+def turned_rect(rect, orient):
+    first = turn(rect[0], rect[1], orient)
+    second = turn(rect[2], rect[3], orient)
+    return (min(first[0], second[0]), min(first[1], second[1]), max(first[0], second[0]), max(first[1], second[1]))
+
+
+def section_statements(text, section):
+    header = re.search(rf"^{section} (\d+) ;[ \t]*\n", text, re.M)
+    if header is None:
+        return
+    end = text.find(f"\nEND {section}", header.end())
+    if end < 0:
+        raise ParseError(f"DEF {section} has no END")
+    position, count = header.end(), 0
+    terminator = re.compile(r";[ \t]*\n")
+    while True:
+        match = terminator.search(text, position, end + 1)
+        if match is None:
+            break
+        fields = text[position:match.start()].split()
+        position = match.end()
+        if fields[:1] != ["-"] or len(fields) < 2:
+            raise ParseError(f"DEF {section}: cannot read '{' '.join(fields[:6])}'")
+        count += 1
+        yield fields
+    if text[position:end].strip():
+        raise ParseError(f"DEF {section}: cannot read '{text[position:end].split()[:6]}'")
+    if count != int(header.group(1)):
+        raise ParseError(f"DEF {section} declares {header.group(1)} items and holds {count}")
+
+
+def def_number(token, scale):
+    try:
+        return int(token) / scale
+    except ValueError:
+        try:
+            return float(token) / scale
+        except ValueError:
+            raise ParseError(f"'{token}' is no number")
+
+
+def def_vias(text, scale):
+    vias = {}
+    for fields in section_statements(text, "VIAS"):
+        name, shapes = fields[1], []
+        values = {}
+        index = 2
+        while index < len(fields):
+            if fields[index] != "+":
+                raise ParseError(f"DEF via {name}: cannot read '{fields[index]}'")
+            keyword = fields[index + 1]
+            if keyword in ("RECT", "POLYGON"):
+                layer = fields[index + 2]
+                index += 3
+                if fields[index:index + 2] == ["+", "MASK"]:
+                    index += 3
+                points = []
+                while index < len(fields) and fields[index] == "(":
+                    points.append((def_number(fields[index + 1], scale), def_number(fields[index + 2], scale)))
+                    index += 4
+                shapes.append((layer, min(point[0] for point in points), min(point[1] for point in points),
+                               max(point[0] for point in points), max(point[1] for point in points)))
+            else:
+                stop = index + 2
+                while stop < len(fields) and fields[stop] != "+":
+                    stop += 1
+                values[keyword] = fields[index + 2:stop]
+                index = stop
+        if "VIARULE" in values:
+            shapes = generated_via(name, values, scale)
+        if not shapes:
+            raise ParseError(f"DEF via {name} has no shapes")
+        vias[name] = shapes
+    return vias
+
+
+def generated_via(name, values, scale):
+    try:
+        cut_width, cut_height = (def_number(value, scale) for value in values["CUTSIZE"])
+        bottom, cut, top = values["LAYERS"]
+        space_x, space_y = (def_number(value, scale) for value in values["CUTSPACING"])
+        enclosures = [def_number(value, scale) for value in values["ENCLOSURE"]]
+        rows, columns = (int(value) for value in values.get("ROWCOL", ["1", "1"]))
+        origin = [def_number(value, scale) for value in values.get("ORIGIN", ["0", "0"])]
+        offsets = [def_number(value, scale) for value in values.get("OFFSET", ["0", "0", "0", "0"])]
+    except (KeyError, ValueError) as error:
+        raise ParseError(f"DEF via {name}: incomplete via rule parameters ({error})")
+    half_x = (columns * cut_width + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_height + (rows - 1) * space_y) / 2
+    shapes = [(cut, origin[0] - half_x, origin[1] - half_y, origin[0] + half_x, origin[1] + half_y)]
+    for layer, enclose_x, enclose_y, shift_x, shift_y in ((bottom, enclosures[0], enclosures[1], offsets[0], offsets[1]),
+                                                          (top, enclosures[2], enclosures[3], offsets[2], offsets[3])):
+        centre_x, centre_y = origin[0] + shift_x, origin[1] + shift_y
+        shapes.append((layer, centre_x - half_x - enclose_x, centre_y - half_y - enclose_y,
+                       centre_x + half_x + enclose_x, centre_y + half_y + enclose_y))
+    return shapes
+
+
+def def_rules(text, scale):
+    rules = {}
+    for fields in section_statements(text, "NONDEFAULTRULES"):
+        widths = {}
+        for index, field in enumerate(fields):
+            if field == "LAYER" and index + 3 < len(fields) and fields[index + 2] == "WIDTH":
+                widths[fields[index + 1]] = def_number(fields[index + 3], scale)
+        rules[fields[1]] = widths
+    return rules
+
+
+def read_wiring(layout, tech, sections=("SPECIALNETS", "NETS"), nets=None):
+    """Yields (net, kind, shapes, special) for every wire, rectangle and via of the given sections."""
+    text, scale = layout["text"], layout["scale"]
+    vias = dict(tech["vias"])
+    vias.update(def_vias(text, scale))
+    rules = def_rules(text, scale)
+    for section in sections:
+        special = section == "SPECIALNETS"
+        for fields in section_statements(text, section):
+            if nets is None or unescape(fields[1]) in nets:
+                yield from statement_wiring(fields, special, scale, tech, vias, rules)
+
+
+class Path:
+    def __init__(self, net, layer, width, extension):
+        self.net, self.layer, self.width, self.extension = net, layer, width, extension
+        self.point = None
+
+
+def statement_wiring(fields, special, scale, tech, vias, rules):
+    net = unescape(fields[1])
+    rule = None
+    if "NONDEFAULTRULE" in fields:
+        rule_name = fields[fields.index("NONDEFAULTRULE") + 1]
+        if rule_name not in rules:
+            raise ParseError(f"net {net} takes the rule {rule_name}, which the DEF does not define")
+        rule = rules[rule_name]
+    path = None
+    index, count = 2, len(fields)
+    while index < count:
+        token = fields[index]
+        if token == "+":
+            keyword = fields[index + 1] if index + 1 < count else ""
+            if keyword in PATH_STARTS or keyword == "SHIELD":
+                index += 3 if keyword == "SHIELD" else 2
+                path, index = start_path(fields, index, net, special, scale, tech, rule)
+            elif path is not None and keyword in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            elif keyword in ("RECT", "POLYGON"):
+                path = None
+                layer = fields[index + 2]
+                index += 3
+                if fields[index:index + 2] == ["+", "MASK"]:
+                    index += 3
+                points = []
+                while index < count and fields[index] == "(":
+                    points.append((def_number(fields[index + 1], scale), def_number(fields[index + 2], scale)))
+                    index += 4
+                if not points:
+                    raise ParseError(f"net {net}: a {keyword} on {layer} has no points")
+                yield net, "rect", [(layer, min(point[0] for point in points), min(point[1] for point in points),
+                                     max(point[0] for point in points), max(point[1] for point in points))], special
+            elif keyword == "VIA" and special:
+                path = None
+                name = fields[index + 2]
+                index += 3
+                orient = "N"
+                if index < count and fields[index] in ORIENTATIONS:
+                    orient = fields[index]
+                    index += 1
+                while index < count and fields[index] == "(":
+                    x, y = def_number(fields[index + 1], scale), def_number(fields[index + 2], scale)
+                    yield net, "via", placed_via(vias, name, orient, x, y, net), special
+                    index += 4
+            else:
+                path = None
+                index += 2
+            continue
+        if path is None:
+            index += 1
+            continue
+        if token == "NEW":
+            path, index = start_path(fields, index + 1, net, special, scale, tech, rule)
+        elif token == "(":
+            index, point = read_point(fields, index, path, scale)
+            if path.point is not None:
+                yield net, "wire", [segment(path, path.point, point)], special
+            path.point = point
+        elif token == "VIRTUAL":
+            index, point = read_point(fields, index + 1, path, scale)
+            path.point = point
+        elif token == "RECT":
+            if path.point is None or fields[index + 1] != "(":
+                raise ParseError(f"net {net}: a RECT with no point before it")
+            x, y = path.point[0], path.point[1]
+            deltas = [def_number(value, scale) for value in fields[index + 2:index + 6]]
+            yield net, "rect", [(path.layer, x + min(deltas[0], deltas[2]), y + min(deltas[1], deltas[3]),
+                                 x + max(deltas[0], deltas[2]), y + max(deltas[1], deltas[3]))], special
+            index += 7
+        elif token in ("MASK", "STYLE", "TAPERRULE"):
+            index += 2
+        elif token == "TAPER":
+            path.width = tech["layers"][path.layer]["width"]
+            if not special:
+                path.extension = path.width / 2
+            index += 1
+        elif token in vias:
+            if path.point is None:
+                raise ParseError(f"net {net}: via {token} with no point before it")
+            index += 1
+            orient = "N"
+            if index < count and fields[index] in ORIENTATIONS:
+                orient = fields[index]
+                index += 1
+            columns, rows, step_x, step_y = 1, 1, 0.0, 0.0
+            if index < count and fields[index] == "DO":
+                columns, rows = int(fields[index + 1]), int(fields[index + 3])
+                step_x, step_y = def_number(fields[index + 5], scale), def_number(fields[index + 6], scale)
+                index += 7
+            for column in range(columns):
+                for row in range(rows):
+                    yield net, "via", placed_via(vias, token, orient, path.point[0] + column * step_x,
+                                                 path.point[1] + row * step_y, net), special
+            metals = [shape[0] for shape in vias[token]
+                      if tech["layers"].get(shape[0], {}).get("type") == "ROUTING" and shape[0] != path.layer]
+            if metals:
+                path.layer = metals[0]
+        else:
+            raise ParseError(f"net {net}: cannot read '{token}' in its wiring")
+
+
+def start_path(fields, index, net, special, scale, tech, rule):
+    layer = fields[index] if index < len(fields) else ""
+    if layer not in tech["layers"]:
+        raise ParseError(f"net {net}: wiring on layer '{layer}', which no technology LEF defines")
+    index += 1
+    if special:
+        if index >= len(fields):
+            raise ParseError(f"net {net}: special wiring on {layer} has no width")
+        width = def_number(fields[index], scale)
+        return Path(net, layer, width, 0.0), index + 1
+    width = (rule or {}).get(layer, tech["layers"][layer]["width"])
+    if width is None:
+        raise ParseError(f"layer {layer} has no default width")
+    return Path(net, layer, width, width / 2), index
+
+
+def read_point(fields, index, path, scale):
+    if fields[index] != "(":
+        raise ParseError(f"net {path.net}: a point was expected, not '{fields[index]}'")
+    x = path.point[0] if fields[index + 1] == "*" else def_number(fields[index + 1], scale)
+    y = path.point[1] if fields[index + 2] == "*" else def_number(fields[index + 2], scale)
+    if fields[index + 3] == ")":
+        return index + 4, (x, y, path.extension)
+    if fields[index + 4] != ")":
+        raise ParseError(f"net {path.net}: cannot read the point at '{' '.join(fields[index:index + 5])}'")
+    return index + 5, (x, y, def_number(fields[index + 3], scale))
+
+
+def segment(path, start, end):
+    half = path.width / 2
+    if start[:2] == end[:2]:
+        reach = max(half, start[2], end[2])
+        return (path.layer, start[0] - reach, start[1] - reach, start[0] + reach, start[1] + reach)
+    if start[1] == end[1]:
+        low, high = sorted((start, end))
+        return (path.layer, low[0] - low[2], low[1] - half, high[0] + high[2], low[1] + half)
+    if start[0] == end[0]:
+        low, high = sorted((start, end), key=lambda point: point[1])
+        return (path.layer, low[0] - half, low[1] - low[2], low[0] + half, high[1] + high[2])
+    raise ParseError(f"net {path.net}: a diagonal wire on {path.layer}")
+
+
+def placed_via(vias, name, orient, x, y, net):
+    if name not in vias:
+        raise ParseError(f"net {net}: via {name} is defined neither in the DEF nor in a LEF")
+    shapes = []
+    for layer, *rect in vias[name]:
+        left, bottom, right, top = turned_rect(rect, orient)
+        shapes.append((layer, x + left, y + bottom, x + right, y + top))
+    return shapes
+
+
+# ROUTED TOP
+# After routing, nothing but the PLL's own supply connections on M8 and
+# above may lie over the PLL, and no cell of any kind within its halo. A
+# signal wire of a PLL pin may end on the pin's own shape, which lies inside
+# the outline, and only there.
+
+PLL_INSTANCE = "u_pll"
+PLL_MASTER = "npu_pll"
+PLL_CLEAR_BELOW = 8
+
+
+def instance_rect(component, macro, rect):
+    width, height = macro["width"], macro["height"]
+    corners = []
+    for x, y in ((rect[0], rect[1]), (rect[2], rect[3])):
+        corners.append({
+            "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+        }[component["orient"]])
+    return (component["x"] + min(corners[0][0], corners[1][0]), component["y"] + min(corners[0][1], corners[1][1]),
+            component["x"] + max(corners[0][0], corners[1][0]), component["y"] + max(corners[0][1], corners[1][1]))
+
+
+def pll_component(layout, macros):
+    component = layout["components"].get(PLL_INSTANCE)
+    if component is None or component["master"] != PLL_MASTER or component["x"] is None:
+        raise ParseError(f"{PLL_INSTANCE} ({PLL_MASTER}) is missing or unplaced")
+    macro = macros.get(PLL_MASTER)
+    if macro is None or macro["width"] is None:
+        raise ParseError(f"no LEF gives {PLL_MASTER} with its size")
+    return component, macro
+
+
+def cell_kind(macro):
+    if macro["class"] in ("BLOCK", "PAD", "RING", "COVER"):
+        return "macro"
+    if macro["class"] == "ENDCAP" or macro["subclass"] == "ENDCAP":
+        return "edge"
+    if macro["subclass"] == "WELLTAP":
+        return "tap"
+    if macro["subclass"] == "SPACER":
+        return "filler"
+    return "standard"
+
+
+def check_pll_cells(layout, macros, report):
+    component, macro = pll_component(layout, macros)
+    halo = pll_halo(box(component, macro))
+    intruders, unknown = [], []
+    for name, other in layout["components"].items():
+        if name == PLL_INSTANCE:
+            continue
+        other_macro = macros.get(other["master"])
+        if other_macro is None or other_macro["width"] is None or other["x"] is None:
+            unknown.append(name)
+        elif overlaps(box(other, other_macro), halo):
+            intruders.append((name, cell_kind(other_macro)))
+    kinds = {}
+    for name, kind in intruders:
+        kinds[kind] = kinds.get(kind, 0) + 1
+    report.check("pll halo cells", not intruders and not unknown and len(layout["components"]) > 1,
+                 f"{len(layout['components']) - 1} components read, {len(intruders)} within {PLL_HALO_UM} um of u_pll"
+                 + (" (" + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+                    + f", first {intruders[0][0]})" if intruders else "")
+                 + (f", {len(unknown)} without a LEF size or placement (first {unknown[0]})" if unknown else ""))
+
+
+def special_connections(layout):
+    connections = {}
+    for fields in section_statements(layout["text"], "SPECIALNETS"):
+        pins = []
+        for position, field in enumerate(fields):
+            if field == "+":
+                break
+            if field == "(" and position + 3 < len(fields) and fields[position + 3] == ")":
+                pins.append((fields[position + 1], fields[position + 2]))
+        connections[unescape(fields[1])] = pins
+    return connections
+
+
+def pll_pin_shapes(layout, macros):
+    component, macro = pll_component(layout, macros)
+    shapes = {}
+    for name, pin in macro["pins"].items():
+        shapes[name] = [(shape[0], instance_rect(component, macro, shape[1:])) for shape in pin["shapes"]]
+    return shapes
+
+
+def pll_net_pins(layout, macros):
+    pins = pll_pin_shapes(layout, macros)
+    access = {}
+    for net, connections in list(layout["nets"].items()) + list(special_connections(layout).items()):
+        for instance, pin in connections:
+            if instance in (PLL_INSTANCE, "*") and pin in pins:
+                access.setdefault(unescape(net), []).extend(pins[pin])
+    return access
+
+
+def contains(outer, inner, slack=0.0005):
+    return (outer[0] - slack <= inner[0] and outer[1] - slack <= inner[1]
+            and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+# The PLL's LEF leaves a window in its M3 to M5 obstructions at each pin,
+# reaching in from the west edge, so that the router can land on the pin by a
+# via. A shape of the pin's own net may stand in that window and nowhere else.
+PLL_ACCESS_LAYERS = ("M3", "M4", "M5")
+PLL_ACCESS_DEPTH_UM = 0.5
+PLL_ACCESS_REACH_UM = 0.25
+
+
+def access_window(pin_rect, outline):
+    return (outline[0], pin_rect[1] - PLL_ACCESS_REACH_UM,
+            max(pin_rect[2], outline[0] + PLL_ACCESS_DEPTH_UM), pin_rect[3] + PLL_ACCESS_REACH_UM)
+
+
+def check_pll_routing(layout, macros, tech, report):
+    component, macro = pll_component(layout, macros)
+    outline = box(component, macro)
+    access = pll_net_pins(layout, macros)
+    read = {"SPECIALNETS": 0, "NETS": 0}
+    over, allowed = [], 0
+    for section in read:
+        for net, kind, shapes, special in read_wiring(layout, tech, (section,)):
+            read[section] += 1
+            offending, touching = None, False
+            for layer, *rect in shapes:
+                number = layer_number(layer)
+                if number is None or number >= PLL_CLEAR_BELOW or not overlaps(rect, outline):
+                    continue
+                touching = True
+                inside = (max(rect[0], outline[0]), max(rect[1], outline[1]), min(rect[2], outline[2]), min(rect[3], outline[3]))
+                if not any(layer in PLL_ACCESS_LAYERS and contains(access_window(pin_rect, outline), inside)
+                           for pin_layer, pin_rect in access.get(net, [])):
+                    offending = offending or (net, layer, kind, rect)
+            if offending:
+                over.append(offending)
+            elif touching:
+                allowed += 1
+    pin_nets = [item for item in over if item[0] in access]
+    passing = [item for item in over if item[0] not in access]
+    detail = (f"{read['SPECIALNETS']} special and {read['NETS']} signal wires and vias read, "
+              f"{len(over)} on M1 to M{PLL_CLEAR_BELOW - 1} over u_pll, {allowed} within the access window of the net's own pin")
+    for label, items in (("at the PLL's pins", pin_nets), ("of other nets", passing)):
+        if items:
+            nets = {item[0] for item in items}
+            deepest = max(depth(item[3], outline) for item in items)
+            net, layer, kind, rect = items[0]
+            detail += (f"; {len(items)} {label} from {len(nets)} nets, up to {deepest:.3f} um inside the outline"
+                       f" (first {net} {kind} on {layer} at ({rect[0]:.3f} {rect[1]:.3f}) ({rect[2]:.3f} {rect[3]:.3f}))")
+    report.check("pll routing", not over and read["SPECIALNETS"] > 0 and read["NETS"] > 0, detail)
+
+
+# How far a shape reaches into the outline, from the nearest edge.
+def depth(rect, outline):
+    reach = []
+    for axis in (0, 1):
+        low, high, edge_low, edge_high = rect[axis], rect[axis + 2], outline[axis], outline[axis + 2]
+        middle = (edge_low + edge_high) / 2
+        nearest = min(max(middle, max(low, edge_low)), min(high, edge_high))
+        reach.append(min(nearest - edge_low, edge_high - nearest))
+    return min(reach)
+
+
+def check_pll_routed(layout, macros, tech, report):
+    if layout["design"] != "wdec_top":
+        raise ParseError(f"the routed PLL checks are for wdec_top, not {layout['design']}")
+    if not tech["layers"]:
+        raise ParseError("no technology LEF among the LEF files")
+    check_pll_cells(layout, macros, report)
+    check_pll_routing(layout, macros, tech, report)
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Check a placed DEF of wdec_top or wdec_slice against the floorplan and scan targets.")
+        description="Check a placed or routed DEF of wdec_top or wdec_slice against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="run the routed PLL checks even where the DEF holds no signal routing")
+    parser.add_argument("--pll-only", action="store_true",
+                        help="check the PLL's halo and the routing over it, and nothing else")
     arguments = parser.parse_args()
 
     report = Report()
@@ -573,12 +1154,18 @@ def main():
         macros = read_lef(arguments.lef)
         layout = read_def(arguments.def_path)
         settings = read_config(arguments.config)
-        if layout["design"] == "wdec_top":
+        routed = arguments.routed or (layout["routed"] and layout["design"] == "wdec_top")
+        if arguments.pll_only:
+            component, macro = pll_component(layout, macros)
+            check_pll_halo(layout, macros, box(component, macro), report)
+        elif layout["design"] == "wdec_top":
             check_top(layout, macros, settings, report)
         elif layout["design"] == "wdec_slice":
             check_slice(layout, macros, settings, report)
         else:
             raise ParseError(f"design {layout['design']} is neither wdec_top nor wdec_slice")
+        if routed:
+            check_pll_routed(layout, macros, read_tech(arguments.lef), report)
     except (ParseError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL input: {error}")
         return 1
