@@ -4,7 +4,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/slice/flow.mk
 -include flow/top/flow.mk
+-include flow/common/views.mk
 include scripts/checks.mk
+include scripts/integration_checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_THREADS := 4
@@ -21,6 +23,7 @@ help:
 	@echo "equiv-slice-layout equiv-top-layout    laid-out netlists against the RTL"
 	@echo "signoff                  every level from RTL to GDS, then sign-off"
 	@echo "own-checks               the project's own checks on both final layouts"
+	@echo "views                    hand-off views of both levels in build/views/"
 	@echo "ci                       what continuous integration runs"
 
 # CONFIGURATIONS
@@ -127,6 +130,9 @@ own-checks:
 	$(MAKE) check-scan
 	$(MAKE) check-fourstate
 	$(MAKE) check-flat
+	$(MAKE) check-pll
+	$(MAKE) check-size
+	$(MAKE) top-check-floorplan-routed
 
 # CONTINUOUS INTEGRATION
 # The layout goes as far as each level has reached so far, and the netlist of
