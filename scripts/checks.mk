@@ -102,16 +102,34 @@ check-clocks-slice:
 	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CHECK_BUILD)/clocks/slice.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/slice.log; exit $$status
 
+# The top is measured in func at SS and FF, where the forwarded clocks are
+# held to their interfaces, and in shift at SS, reported only.
+CHECK_TOP_FORWARDED := fabric_clk {stream} mac_clk_south {wt0 wt1 wt2 wt3} mac_clk_north {wt4 wt5 wt6 wt7}
+CLOCK_TOP_RUNS := func_slow func_fast shift_slow
+clock_top_name = $(if $(filter shift,$(1)),scan_clk,core_clk)
+
+.PHONY: $(addprefix check-clocks-top-,$(CLOCK_TOP_RUNS))
 check-clocks-top: check-netlist-slice check-netlist-top
 	$(call check_inputs,$(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
 	@mkdir -p $(CHECK_BUILD)/clocks
-	CLOCK_LIBS='$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS) $(CHECK_PLL_LIB)' \
+	@status=0; for run in $(CLOCK_TOP_RUNS); do \
+	  $(MAKE) --no-print-directory check-clocks-top-$$run > $(CHECK_BUILD)/clocks/top_$$run.out 2>&1 & \
+	done; wait; \
+	for run in $(CLOCK_TOP_RUNS); do \
+	  echo "clocks of the top, $$run:"; grep -A 40 "^clocks:" $(CHECK_BUILD)/clocks/top_$$run.log || status=1; \
+	  grep -q "^clocks: pass\|^clocks: reported only" $(CHECK_BUILD)/clocks/top_$$run.log || status=1; \
+	done; exit $$status
+
+$(addprefix check-clocks-top-,$(CLOCK_TOP_RUNS)): check-clocks-top-%:
+	CLOCK_LIBS='$(flat_libs_$(word 2,$(subst _, ,$*)))' \
 	  CLOCK_LEFS='$(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_PLL_LEF)' \
 	  CLOCK_NETLISTS='$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)' CLOCK_TOP=wdec_top \
-	  CLOCK_SPEFS='$(CHECK_TOP_SPEFS)' CLOCK_SDC=constraints/top/func.sdc \
-	  CLOCK_INTERFACES='$(CHECK_TOP_INTERFACES)' \
+	  CLOCK_SPEFS='$(CHECK_TOP_SPEFS)' CLOCK_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc \
+	  CLOCK_NAME=$(call clock_top_name,$(word 1,$(subst _, ,$*))) \
+	  CLOCK_REPORT_ONLY=$(if $(filter shift,$(word 1,$(subst _, ,$*))),1,0) \
+	  CLOCK_INTERFACES='$(CHECK_TOP_INTERFACES)' CLOCK_FORWARDED='$(CHECK_TOP_FORWARDED)' \
 	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
-	  > $(CHECK_BUILD)/clocks/top.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/top.log; exit $$status
+	  > $(CHECK_BUILD)/clocks/top_$*.log 2>&1
 
 # FLAT TIMING
 # The top with each slice's routed netlist linked in and its parasitics read
@@ -153,3 +171,26 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%:
 	  FLAT_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc FLAT_MODE=$(word 1,$(subst _, ,$*)) \
 	  FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_WORK=$(CHECK_BUILD)/flat \
 	  $(CHECK_TIMER) -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $(CHECK_BUILD)/flat/$*.log 2>&1
+
+# STATIC DROP WITH THE SLICES' CURRENT AT THEIR STACKS
+# The routed top's grid solved with each slice's current drawn at its via
+# stacks, as much at each as the slice's own sign-off run feeds through it,
+# and the top's cells at their sign-off power. It reads both levels' whole
+# sign-off runs. The damaged run takes out every other M8 strap over the
+# slices and must fail.
+CHECK_IR_TOP_RUN ?= build/signoff/wdec_top
+CHECK_IR_SLICE_RUN ?= build/signoff/wdec_slice
+CHECK_IR = $(CHECK_PYTHON) scripts/ir_spread.py --top-def $(CHECK_TOP_DEF) \
+  --top-power $(CHECK_IR_TOP_RUN)/power/instances.tsv --slice-ir $(CHECK_IR_SLICE_RUN)/ir \
+  --slice-report $(CHECK_IR_SLICE_RUN)/report.json --stacks build/slice/stack_sources.toml \
+  --bumps signoff/wdec_top.power.toml --lef $(CHECK_KIT_LEFS) $(CHECK_SLICE_LEF) $(CHECK_PLL_LEF) \
+  --kit-rc $(CHECK_ASAP7)/setRC.tcl --openroad openroad
+
+.PHONY: check-ir-spread check-ir-spread-damaged
+check-ir-spread:
+	$(CHECK_IR) --out $(CHECK_BUILD)/ir/spread
+
+check-ir-spread-damaged:
+	@if $(CHECK_IR) --out $(CHECK_BUILD)/ir/damaged --drop-m8; then \
+	  echo "check-ir-spread-damaged: the check passed a grid with half its M8 straps over the slices gone"; exit 1; \
+	else echo "check-ir-spread-damaged: failed as it must"; fi

@@ -172,6 +172,7 @@ if {[llength $unclocked] > 0} {
 # The registers that an interface's inputs reach and those that drive its
 # outputs, with the spread of their arrivals about their own mean.
 set spread_limit [expr {$spread_share * $period}]
+set interface_members [dict create]
 puts [format "  %-10s %9s %9s %9s %9s %9s" interface registers mean earliest latest spread]
 foreach {interface patterns} $interfaces {
   set ports [get_ports -quiet $patterns]
@@ -204,6 +205,7 @@ foreach {interface patterns} $interfaces {
   if {[dict size $members] == 0} {
     fail "interface $interface reaches no register of $clock_name"
   }
+  dict set interface_members $interface $members
   set arrivals [dict values $members]
   set centre [mean $arrivals]
   set low [tcl::mathfunc::min {*}$arrivals]
@@ -216,6 +218,43 @@ foreach {interface patterns} $interfaces {
   }
 }
 
+# FORWARDED CLOCKS
+# Each forwarded clock leaves at its port, and the logic outside samples the
+# interfaces that it names with it, so its arrival at the port is held to
+# the mean arrival of those interfaces' port registers.
+set forward_limit [expr {$spread_share * $period}]
+if {[setting CLOCK_FORWARDED] ne ""} {
+  puts [format "  %-14s %9s %9s %9s  %s" "forwarded" arrival aim offset interfaces]
+}
+foreach {port names} [setting CLOCK_FORWARDED] {
+  set pin [sta::find_pin $port]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "no port $port"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    fail "$clock_name does not reach the port $port"
+  }
+  set arrivals {}
+  foreach name $names {
+    if {![dict exists $interface_members $name]} {
+      fail "forwarded clock $port names the interface $name, which is not measured"
+    }
+    lappend arrivals {*}[dict values [dict get $interface_members $name]]
+  }
+  set aim [mean $arrivals]
+  set offset [expr {$arrival - $aim}]
+  set mark [expr {abs($offset) > $forward_limit ? "  over" : ""}]
+  puts [format "  %-14s %9.1f %9.1f %9.1f  %s%s" $port $arrival $aim $offset [join $names] $mark]
+  if {abs($offset) > $forward_limit} {
+    set failed 1
+  }
+}
+
+if {[setting CLOCK_REPORT_ONLY 0]} {
+  puts [format "clocks: reported only (insertion limit %.1f, spread limit %.1f)" $insertion_limit $spread_limit]
+  exit 0
+}
 if {$failed} {
   puts [format "clocks: FAIL (insertion limit %.1f, spread limit %.1f)" $insertion_limit $spread_limit]
   exit 1
