@@ -1,11 +1,94 @@
 Integration notes
 =================
 
-``wdec_top`` is handed to chip integration as a hard block of about
-634 x 216 um with its own PLL. It needs a 38.4 MHz reference, an APB clock of
-200 MHz, a scan clock of 100 MHz in test, two supply bumps for the PLL and the
-core supplies on M9. Ports, registers and the PLL pins are in the document
-*Interface*.
+``wdec_top`` is handed to chip integration as a hard block of
+691.20 x 235.98 um with its own PLL. It needs a 38.4 MHz reference, an APB
+clock of 200 MHz, a scan clock of 100 MHz in test, two supply bumps for the
+PLL and the core supply bumps on M9. Ports, registers and the PLL pins are in
+the document *Interface*.
+
+Outline
+-------
+
+The block holds eight slices in two rows of four, with the spine between the
+rows. Slices 0 to 3 form the south row from west to east and are placed R0.
+Slices 4 to 7 form the north row and are mirrored (MX), so every weight bus
+faces its own edge. The PLL sits at the east end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - how it is set
+   * - die
+     - 691.200 x 235.980
+     - the columns and rows below
+   * - slice
+     - 164.160 x 82.080
+     - the slice's own outline
+   * - channel between slice columns
+     - 9.936, 9.936 and 10.368 from west to east
+     - 10 um goal, each column rounded up to the 0.432 um grid on which the
+       site width and the M5 pitch meet, so the slice pins fall on the top's
+       M5 tracks
+   * - spine
+     - 61.440
+     - 56 um at least (the PLL's 36 um, its 6 um halo on both sides and an
+       8 um routing path), stretched until the mirrored north row's via
+       stacks fall on the same M8 straps as the south row's
+   * - edge bands, south and north
+     - 5.130 and 5.250
+     - 5 um goal for the port buffers of the weight buses and partial sums,
+       in whole rows
+   * - end margins, west and east
+     - 2.160 each
+     - 2 um goal, on the column grid
+   * - PLL
+     - 48 x 36, with a 6 um cell-free halo
+     - at the spine's east end, its halo ending at the east edge of the
+       eastern slice column, centred in the spine's height, pins on its west
+       side
+
+In run top-11 the south row lies at y = 5.130 to 87.210 um, the spine at
+87.210 to 148.650 um and the north row at 148.650 to 230.730 um. The PLL's
+origin was at (634.986, 99.900) um.
+
+The slices route signals on M1 to M6 and leave every third M6 track free
+across their area. The top routes signals on M1 to M7 and power on M8 and M9,
+and no routing below M8 passes over the PLL.
+
+Pins
+----
+
+Every port stands on one edge, as the floorplan check and the pin placement
+both hold it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - west
+     - ``s_axis_*``, ``fabric_clk``
+     - M4 and M6 within the spine's height, ``fabric_clk`` in the middle of
+       the group
+   * - north
+     - ``wt4_*`` to ``wt7_*``, ``psum_in``, ``mac_clk_north``
+     - weight pins on M5 straight across the band from their slice pins,
+       ``psum_in`` on M7, ``mac_clk_north`` on M5 at the middle channel
+   * - south
+     - ``wt0_*`` to ``wt3_*``, ``psum_out``, ``mac_clk_south``
+     - as on the north edge, ``psum_out`` on the same M7 tracks as
+       ``psum_in``
+   * - east
+     - ``apb_*``, ``pll_ref_clk``, ``rst_n``, ``core_rst_n_out``, ``scan_*``
+     - M4 and M6 within the spine's height
+
+Bit i of ``psum_in`` and ``psum_out`` share one M7 track, so each bit runs
+straight across the die. The M7 tracks over the PLL and its halo carry no
+partial sum. Run top-11 placed 3863 pins.
 
 Clocks
 ------
@@ -25,21 +108,72 @@ block. Three outputs forward it, each taken after the core clock gate.
        ``s_axis_tready``
    * - ``mac_clk_south``
      - south
-     - the MAC clusters of slices 0 to 3
+     - the MAC clusters of slices 0 to 3 (weight buses ``wt0`` to ``wt3``)
    * - ``mac_clk_north``
      - north
-     - the MAC clusters of slices 4 to 7
+     - the MAC clusters of slices 4 to 7 (weight buses ``wt4`` to ``wt7``)
 
-Each forwarded clock is balanced to the mean clock arrival of the block's
-port registers of its interface. The neighbour's registers on that interface
-must be clocked from it, with a tree that the chip balances to the pin, so the
-two ends see the same edge to within the skew that the budgets below allow.
-The forwarded clocks stop while the PLL is in reset or unlocked and restart
-with the core, and in ``shift`` they carry ``scan_clk``.
+The neighbour's registers on each interface must be clocked from its
+forwarded clock, with a tree that the chip balances to the pin. The forwarded
+clocks stop while the PLL is in reset or unlocked and restart with the core.
+In ``shift`` they carry ``scan_clk``.
 
 ``apb_pclk``, ``pll_ref_clk`` and ``scan_clk`` are inputs and asynchronous to
 the core clock. ``pll_ref_clk`` also feeds the PLL's reference pin directly,
 so its jitter reaches the core clock.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+Each forwarded clock leaves from a buffer placed at its port. The buffer is
+fed from the core clock tree at a tap chosen so that the port sees the mean
+clock arrival of its interface's port registers. For ``fabric_clk`` these are
+the stream input registers. For each MAC clock they are the weight-bus
+registers of its row, which the clock tree step takes as the mean of the
+row's slice clock pins plus the slice's own tree, as its timing view gives
+it. The clock tree step moves the buffer's
+input up the tree while the port is more than 10 ps late, and puts pad
+buffers ahead of it while the port is more than 10 ps early.
+
+The port must stay within 41 ps (5% of the period) of its aim at SS and at FF
+in ``func``. The flat clock check (``make check-clocks-top``) measures it
+across both levels, with each slice's netlist and parasitics linked in. A
+positive offset means that the port sees the edge after its interface's
+registers do.
+
+Run top-11 gave these figures (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS arrival
+     - SS aim
+     - SS offset
+     - FF arrival
+     - FF aim
+     - FF offset
+   * - ``fabric_clk``
+     - 643.3
+     - 607.8
+     - +35.5
+     - 391.6
+     - 370.1
+     - +21.5
+   * - ``mac_clk_south``
+     - 615.8
+     - 589.6
+     - +26.2
+     - 370.2
+     - 339.6
+     - +30.5
+   * - ``mac_clk_north``
+     - 616.2
+     - 590.8
+     - +25.4
+     - 370.5
+     - 340.3
+     - +30.2
 
 Resets
 ------
@@ -60,9 +194,37 @@ Resets
   after ``core_rst_n_out`` rises is ignored, and a later unpaid credit is
   dropped and sets ``CREDIT_OVERFLOW``.
 
-A typical start is to release ``rst_n``, write ``PLL_CFG`` if the default
-(``REF_DIV`` = 4, ``FB_DIV`` = 127, enable on) does not suit, set ``RUN`` and
-poll ``PLL_STATUS`` until ``LOCKED`` is 1 and ``CORE_IN_RESET`` is 0.
+Start and stop
+~~~~~~~~~~~~~~
+
+The *Specification*, sections "Resets" and "PLL control", gives the detail.
+For the integrator the start is:
+
+#. Hold ``rst_n`` and ``apb_presetn`` low at power-up, with ``pll_ref_clk``
+   and ``apb_pclk`` running. ``rst_n`` puts the PLL in reset at once, so the
+   core clock and the forwarded clocks are stopped and ``core_rst_n_out`` is
+   low.
+#. Release ``apb_presetn`` and ``rst_n``. Each is released through a
+   synchronizer in its own domain. Writes to ``PLL_RUN`` and ``PLL_CFG`` are
+   refused with ``apb_pslverr`` until the APB domain's copy of ``rst_n`` is
+   released, so a refused write must be repeated.
+#. Write ``PLL_CFG`` if the reset value 0x007F_0041 (``ENABLE`` = 1,
+   ``REF_DIV`` = 4, ``FB_DIV`` = 127, 1.219 GHz) does not suit. The write is
+   accepted only while ``RUN`` is 0 and ``HELD_IN_RESET`` reads 1.
+#. Set ``RUN`` in ``PLL_RUN``. The PLL's reset sequencer, on ``pll_ref_clk``,
+   keeps the PLL in reset for at least four reference cycles, clears
+   ``HELD_IN_RESET`` and releases the PLL one reference cycle later.
+#. The PLL locks. The lock is synchronized onto the core clock, the core
+   clock gate opens, and the core reset is released a few core clock edges
+   later. ``core_rst_n_out`` rises, and the slices leave reset one cycle after
+   it.
+#. Poll ``PLL_STATUS`` until ``LOCKED`` is 1 and ``CORE_IN_RESET`` is 0. The
+   stream can then start, with the first layer header of every slice.
+
+To stop the core, software clears ``RUN``. The sequencer puts the PLL in
+reset, which asserts the core reset and ``core_rst_n_out`` with it, and sets
+``HELD_IN_RESET`` once the PLL reset is asserted. The core clock therefore
+stops only while the core is in reset. A restart begins again at step 3.
 
 Rate
 ----
@@ -70,66 +232,195 @@ Rate
 Each slice meets the required seven weights per lane per cycle on random
 indices when every group spans two or more beats. Groups of a single beat need
 a ``GROUP`` link word every second beat and bring a slice below that rate, as
-the specification's section "Conflict scheduler and codebook" shows, so the
+the *Specification*, section "Conflict scheduler and codebook", shows, so the
 encoder should not use them where the rate matters.
 
 Port budgets at the top
 -----------------------
 
-Every budget below is outside the block and counts from the mean clock
-arrival at the block's port registers of that interface, which is the edge
-that the forwarded clock carries.
+Every budget below is the time outside the block, with a minimum of 0. The
+constraints count each one from the clock arrival at the block's register
+nearest the mean arrival of that clock's registers, the reference that the
+sign-off's ``at_mean_arrival`` picks. The forwarded clock of each interface
+is aimed at the mean of that interface's port registers, and the flat clock
+check holds the port registers of one interface within 41 ps of their mean
+(in run top-11 at most 20.0 ps at SS and 27.5 ps at FF).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - clock
      - budget outside the block
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid`` in, ``s_axis_tready`` out
+     - ``func``
      - ``core_clk`` (``fabric_clk``)
      - 369 ps
    * - ``wtN_data``, ``wtN_valid`` out, ``wtN_credit`` in
+     - ``func``
+     - ``core_clk`` (``mac_clk_south``, ``mac_clk_north``)
+     - 287 ps
+   * - ``core_rst_n_out`` out
+     - ``func``
      - ``core_clk`` (``mac_clk_south``, ``mac_clk_north``)
      - 287 ps
    * - APB inputs and outputs
+     - ``func``
      - ``apb_clk``
      - 2.5 ns each way
+   * - ``scan_in[33:0]``, ``scan_in[34]``, ``scan_in[35]``
+     - ``func``
+     - ``core_clk``, ``apb_clk``, ``ref_clk``
+     - 150 ps
    * - ``psum_in`` to ``psum_out``
+     - both
      - none
      - 180 ps from input pin to output pin inside the block
-   * - ``scan_in``, ``scan_en``, ``scan_out`` in ``shift``
-     - ``scan_clk``
+   * - every clocked port, scan ports included
+     - ``shift``
+     - the shift clock of its registers
      - 3.0 ns each way
 
-``rst_n`` and ``scan_mode`` are asynchronous or static and have no budget.
-The partial sums pass through the block unregistered on M7 with repeaters in
-the spine, so the chip must budget them as a combinational path of 180 ps.
+The MAC clusters take ``core_rst_n_out`` on their forwarded clock, so it has
+the weight buses' budget. The partial sums pass through the block
+unregistered on M7 with repeaters in the spine, so the chip must budget them
+as a combinational path of 180 ps.
 
-The slice's own port budgets are derived from these figures and the top's
-floorplan and are added here with the slice constraints.
+``scan_in`` stands still in ``func``, but it is timed against the clock of
+its chain so that the layout repairs its hold for ``shift``. Its 150 ps only
+keeps the scan trunks short. ``scan_en`` also stands still in ``func`` and is
+bounded at one period (820 ps) from its port to every scan enable, flat. In
+``shift`` it is held at 1. ``rst_n`` and ``apb_presetn`` are asserted
+asynchronously and have no budget outside, and ``scan_mode`` is static.
 
-PLL supply
-----------
+PLL supply and bumps
+--------------------
 
-The PLL runs from ``VDD_PLL`` at 0.7 V and draws 3 mA. ``VDD_PLL`` comes from
-two dedicated bumps above the PLL at the east end of the spine and is never
-joined to VDD. The PLL shares ``VSS`` with the core. The static drop on
-``VDD_PLL`` is limited to 2%, 14 mV, so the package and bump path must leave
-room for it.
+The PLL runs from ``VDD_PLL`` at 0.7 V and draws 3 mA. ``VDD_PLL`` is a net
+of its own, from two bumps to the PLL's M8 supply pins, and is never joined to
+VDD. The PLL shares ``VSS`` with the core. The static drop on ``VDD_PLL`` is
+limited to 2% (14 mV), so the package and bump path must leave room for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - as built
+   * - ``VDD_PLL`` straps
+     - two M9 straps, 1.6 um wide, at x = 651.08 and 671.08 um over the PLL,
+       midway between the core's M9 straps
+   * - ``VDD_PLL`` bumps
+     - one on each strap at the PLL's middle height, 15 um pads
+   * - core M9 straps
+     - VDD and VSS each every 20 um, 1.6 um wide
+   * - core bumps
+     - every 40 um in both directions on the M9 straps. VDD columns at
+       x = 6.08 + 40k um and rows at y = 20 + 40k um. VSS columns 10 um east
+       of the VDD columns and rows half a pitch higher (y = 40k um)
+   * - extra VSS column
+     - x = 676.08 um along the east edge, where the slices' eastern SRAM
+       columns draw and the last regular VSS column (656.08 um) is more than
+       half a pitch short of the core's edge
+   * - clearance
+     - no core bump centre within 20 um of a ``VDD_PLL`` bump
+
+The bump list is written by the top's power grid step for the sign-off's drop
+analysis, and the sign-off checks that the committed copy equals the one just
+built. The core's M8 straps keep off the PLL, and the core's M9 VSS straps
+that cross it take its ground.
+
+PLL views
+---------
+
+The clocking team's PLL comes as the views below, all in ``views/pll/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - read by
+   * - LEF (``npu_pll.lef``)
+     - 48 x 36 um outline, signal pins on M4 at its west edge, ``VDD_PLL``
+       and ``VSS`` on M8, obstructions
+     - the top's layout, the floorplan check, the PLL checks and the
+       sign-off's macros check
+   * - Liberty (``npu_pll_ss.lib``, ``npu_pll_tt.lib``, ``npu_pll_ff.lib``)
+     - pins, capacitances and the 20 fF limit on ``clk_out``, one corner each
+     - timing: the layout's repairs (SS and FF), the sign-off's slack at every
+       corner, flat timing and the top's timing views
+   * - simulation model (``npu_pll.sv``)
+     - reset, lock and output period from the dividers
+     - the testbenches, the four-state run, the scan shift simulation and
+       the sign-off's gate-level simulation
+   * - LVS netlist (``npu_pll.cdl``)
+     - the subcircuit's pins, with no devices
+     - lvs. The sign-off's lvs takes the PLL as a black box and compares its
+       pins, so it reads no netlist of the PLL, and no check reads this file
+       yet
+
+Scan
+----
+
+The top has 36 chains. Chain 4n + k runs through chain k of slice n
+(n = 0 to 7, k = 0 to 3) and holds no flop of the top. Chains 32 to 35 hold
+the top's own registers, one clock domain each. ``scan_mode`` is 1 in every
+test mode and makes the three clock muxes select ``scan_clk``. ``scan_en`` is
+1 while the chains shift. In ``func`` every ``scan_out`` is held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - contents
+     - shift clock
+   * - 4n, 4n + 1, 4n + 2
+     - 1909 each
+     - chain k of slice n
+     - ``scan_clk`` through the core clock mux and trunk
+   * - 4n + 3
+     - 1910
+     - chain 3 of slice n
+     - ``scan_clk`` through the core clock mux and trunk
+   * - 32
+     - 3094
+     - the top's core flops, west half
+     - ``scan_clk`` through the core clock mux
+   * - 33
+     - 3095
+     - the top's core flops, east half
+     - ``scan_clk`` through the core clock mux
+   * - 34
+     - 1223
+     - the APB flops
+     - ``scan_clk`` through the APB clock mux
+   * - 35
+     - 2
+     - the reference-clock flops
+     - ``scan_clk`` through the reference clock mux
+
+The lengths are those of the routed netlists of runs slice-4 and top-11, as
+the scan shift check traces them (68,510 flops in all, 7637 a slice). The
+longest chain, 3095 flops, takes about 31 us to load at 100 MHz. The scan
+shift simulation on the same netlists passed every chain with no wrong bit.
+The asynchronous flops (reset synchronizers, the lock synchronizer, the PLL
+reset flop and the sequencer's status flop) stay off the chains, and no chain
+ends on a synchronizer's first stage.
 
 Slice port budgets
 ------------------
 
 The slice is timed alone against budgets that stand for the top around it.
-Each budget is the time outside the slice, counted like the top's from the
-mean clock arrival at the slice's port registers. The top's tree drives every
-slice's ``clk`` pin early by the slice's own latency, so the slice registers
-and the spine registers see the same mean edge, and the trunk keeps the port
-registers of one interface within 5% of the period (41 ps) of that mean. Every
-budget below therefore carries 41 ps of skew besides the logic and wire that
-the top puts on the path.
+Each budget is the time outside the slice, counted from the clock arrival at
+the slice's register nearest the mean arrival of its registers, as at the
+top. The top's tree drives every slice's ``clk`` pin early by the slice's own
+latency, so the slice registers and the spine registers see the same mean
+edge, and the trunk keeps the port registers of one interface within 5% of the
+period (41 ps) of that mean. Every budget below therefore carries 41 ps of
+skew besides the logic and wire that the top puts on the path.
 
 The top's share is sized from the floorplan and from slow-corner delays of the
 kit's cells (clock to output of a flip-flop 80 ps, a BUFx4 driving the 10 fF
@@ -139,18 +430,19 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
 - Link inputs. The edge station's output flops (T3) sit in the spine right at
   the slice's north pins. Outside the slice there is their clock to output,
   one buffer that repair may add and a few micrometres of wire, 80 + 45 + 5 +
-  41 = 171 ps in all. The budget is 180 ps. ``rst_n`` also comes from a flop of the
-  top beside the slice and gets the same budget.
+  41 = 171 ps in all. The budget is 180 ps. ``rst_n`` also comes from a flop
+  of the top beside the slice and gets the same budget.
 - ``lnk_ready``. The edge station uses it as the load enable of its output
   register and, through its push and pop logic, of its two spare entries,
   about 200 flops in all. Outside the slice there are three levels of buffers
   (135 ps), the enable and push logic (60 ps), the hold multiplexer (40 ps),
   setup (35 ps) and the skew, 311 ps in all. The budget is 400 ps, because the
   slice needs only its flop's clock to output and a port buffer inside.
-- Weight bus outputs. ``wt_data`` leaves the slice's south pins, crosses the
-  5 um edge band and is buffered there to the top's pin, which has 287 ps
-  outside. ``wt_valid`` also passes the top's gate with the synchronized core
-  reset. That gives 287 + 62 + 5 + 30 + 41 = 425 ps, and 430 ps for the bus.
+- Weight bus outputs. ``wt_data`` leaves the slice's pins, crosses the edge
+  band (5.13 um on the south, 5.25 um on the north) and is buffered there to
+  the top's pin, which has 287 ps outside. ``wt_valid`` also passes the top's
+  gate with the synchronized core reset. That gives 287 + 62 + 5 + 30 + 41 =
+  425 ps, and 430 ps for the bus.
 - ``wt_credit``. The top pin has 287 ps outside, then an input buffer in the
   edge band and the wire to the slice pin, 287 + 45 + 5 + 41 = 378 ps. We
   allow 380 ps.
@@ -190,36 +482,95 @@ of the period, less 25 ps of setup uncertainty, is left to the slice.
      - out
      - 450
      - 345
+   * - ``scan_in``
+     - in
+     - 400
+     - 395
 
 The minimum delays are 0, so the slice meets hold on every input without help
 from the top's clock to output. ``scan_en`` stands still in ``func``. The top
 bounds it at one period from its own port to every scan enable, flat. The
 trunk to the western slices takes about 290 ps of that, so the slice bounds
-its own part at 440 ps from its port; with a whole period, the slice's tree
-took 560 ps and the flat path missed by 98.3 ps. ``scan_in`` stands
-still too, but is timed against the clock of its chain, because the layout
-repairs hold with the functional constraints alone and the chain inputs need
-that repair in ``shift``. The slice gives its ``scan_in`` 400 ps outside; the
-top gives its own ``scan_in`` ports 150 ps, which leaves the scan trunk across
-the die to the western slices the rest of the slice's share. In ``shift`` every port has 3.0 ns
-outside against ``scan_clk``, as at the top.
+its own part at 440 ps from its port. With a whole period the slice's tree
+took 560 ps and the flat path missed by 98.3 ps (*Slice, third pass*).
+``scan_in`` stands still too, but is timed against the clock of its chain,
+because the layout repairs hold with the functional constraints alone and the
+chain inputs need that repair in ``shift``. The slice gives its ``scan_in``
+400 ps outside, and the top gives its own ``scan_in`` ports 150 ps, which
+leaves the scan trunk across the die to the western slices the rest of the
+slice's share. In ``shift`` every port has 3.0 ns outside against
+``scan_clk``, as at the top.
 
-The same numbers stand in the slice's constraints and in its sign-off
-configuration. When the top is placed, its own timing against the slice's
+The budgets in the table stand both in the slice's constraints and in its
+sign-off configuration. The 440 ps bound on ``scan_en`` stands in the
+constraints alone. When the top is placed, its own timing against the slice's
 timing view shows whether the top kept to its share, and a budget that proves
 too tight moves here first.
 
-Slice views
------------
+Hand-off views
+--------------
 
-``make slice-views`` writes the slice's hand-off views from its routed
-database: a LEF whose obstructions leave the top every third M6 track, the
-via-stack positions and the pins, and a Liberty view for each of SS, TT and
-FF, each written in a session with that corner alone and from the slice's
-functional constraints without ``set_driving_cell``. The views are written
-with ``scan_mode`` free, so that they carry the scan inputs' checks and the
-scan outputs' arcs for the top's ``shift`` mode; the top's functional
-constraints hold the slices' ``scan_out`` pins at 0, as the slice's
-chain-end gates do. The netlist and SPEF are the flow's final ones
-(``6_final.v``, ``6_final.spef``), and the GDS is ``build/slice/final.gds``.
+``make views`` writes the hand-off views of both levels from their final
+layouts as they stand, into ``build/views/wdec_slice/`` and
+``build/views/wdec_top/``. It never reruns a layout, and it stops when a level
+has no final layout.
 
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``<level>.gds``
+     - the final layout
+   * - ``<level>.lef``
+     - the abstract. The slice's obstructions leave the top every third M6
+       track and the via-stack positions, with its pins. The top's close
+       every metal up to M9 but for the pins, each pin cleared by a wide
+       shape's spacing, and its supply pins are the M9 straps of VDD, VSS
+       and ``VDD_PLL``
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF, each written in a session with that
+       corner alone, from the functional constraints without
+       ``set_driving_cell``
+   * - ``<level>.v``
+     - the final netlist, without fill, taps and other cells with no logic,
+       and without supply pins
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted from the final database, one file a corner
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - each mode's constraints, read on the final netlist and written out by
+       the timer, so that they stand alone with no file sourced
+   * - ``views.txt``
+     - the manifest, each file with its size and SHA-256, written only when
+       every file is there and not empty
+
+The views have these known limits:
+
+- The top's timing views declare ``core_clk`` as generated from
+  ``pll_ref_clk`` at the PLL's reset divider ratio (127/4), because a clock
+  that starts inside the block gives its ports no arcs. The PLL has no arc,
+  so the core clock's edge is taken at the edge of ``pll_ref_clk`` at the
+  port, and every core arc counts from ``pll_ref_clk``.
+- The top's timing views are functional. The forwarded clocks and
+  ``scan_out`` carry no arcs, and ``scan_in`` and ``scan_en`` carry only their
+  functional checks. Shift timing needs the netlist, the parasitics and the
+  shift constraints.
+- The slice's timing views are written with ``scan_mode`` free, so that they
+  carry the scan arcs for the top's ``shift``. The top's functional
+  constraints hold the slices' ``scan_out`` pins at 0, as the slice's
+  chain-end gates do.
+- The three SPEF files of a level are equal, because the kit has one set of
+  extraction rules.
+- The written constraints give each port delay against its clock alone. The
+  reference register that the project's constraints name for each budget is
+  not carried over, so a tool that reads these files counts the budgets from
+  the clock's source.
+- Paths through the SRAMs are estimates, since the SRAMs have typical timing
+  views only.
+
+What stays open
+---------------
+
+The open items stand with their figures in the sign-off's pending list
+(``signoff/pending``), and the README sums them up in its section "What is
+closed and what is open".

@@ -509,6 +509,50 @@ read-only register, and any access to an unmapped address, completes with
 are 32 bits, wrap, and are read through Gray-coded copies, so a read returns
 a value that the counter held.
 
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - codebook load against codebook reads
+     - the header drains every read of the old layer before the first codebook
+       write, so no read sees a partly loaded codebook
+   * - group page swap against the next page still loading, and a load into a
+       page still being read
+     - the beat waits for a group word that is not yet loaded, and the load
+       waits until the reader has read the last word of the page, holding the
+       link once both staging entries are full
+   * - residual writes against reads of the running group
+     - writes happen only in the setup phase, after the header's drain, and a
+       later ``RESIDUAL`` word is dropped with ``ORDER``
+   * - a credit returned in the same cycle as a send
+     - the count is unchanged
+   * - an APB write against a core update of a counter or status bit
+     - the counters and status are read-only, so the write is refused with
+       ``apb_pslverr`` and changes nothing
+   * - lanes whose substreams end at different times
+     - a beat leaves only when every lane holds its index, a lane that has
+       decoded all its indices drops its later words, and the next header
+       waits for every lane. When a lane runs dry early, the words that can
+       no longer enter are dropped as *Specification*, section "Layers",
+       states
+   * - a core reset while a MAC cluster holds beats, and a credit in the first
+       cycle after reset
+     - the clusters take the same core reset from ``core_rst_n_out``, so both
+       ends restart together with the counter at 8. A credit is ignored while
+       the slice's ``rst_n`` is low, and one that arrives in the first cycle in
+       which it is high is dropped and sets ``CREDIT_OVERFLOW``
+   * - a divider write around the PLL's release
+     - refused unless ``RUN`` is 0 and ``HELD_IN_RESET`` reads 1, and
+       ``HELD_IN_RESET`` falls a full reference cycle before the release, so no
+       write can be accepted after it
+
 PLL (``npu_pll``)
 -----------------
 
