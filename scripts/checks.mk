@@ -46,7 +46,7 @@ define def_netlist
 	  { tail -n 5 $(3).log; exit 1; }
 endef
 
-.PHONY: check-fourstate check-scan check-scan-slice check-scan-top check-vt check-utilization
+.PHONY: check-sram-pins check-fourstate check-scan check-scan-slice check-scan-top check-vt check-utilization
 .PHONY: check-clocks check-clocks-slice check-clocks-top check-netlist-slice check-netlist-top
 
 # FOUR-STATE SIMULATION OF THE RTL
@@ -75,6 +75,15 @@ check-scan-slice: check-netlist-slice
 check-scan-top: check-netlist-slice check-netlist-top
 	$(CHECK_SCAN) $(CHECK_TOP_NETLIST) --top wdec_top --block $(CHECK_SLICE_NETLIST) --chains 36 --block-chains 4 \
 	  --clock scan_clk --model views/pll/npu_pll.sv --asserted npu_pll/rst --build $(CHECK_BUILD)/scan/top
+
+# SUPPLY VIAS ON THE SRAMS
+# The SRAMs have no layout of their own here, so the M4 enclosures of the
+# slice's vias onto their supply pins stand alone in the slice's GDS, where
+# the top's sign-off reads them as M4 of an even multiple of the minimum
+# width. Each must lie inside a pin of its own net, where the SRAM's layout
+# merges it into the pin.
+check-sram-pins:
+	$(CHECK_PYTHON) scripts/check_sram_pins.py --def $(CHECK_SLICE_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)
 
 # THRESHOLD VOLTAGES
 check-vt:
