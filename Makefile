@@ -10,6 +10,7 @@ include scripts/integration_checks.mk
 
 SIGNOFF := signoff
 SIGNOFF_THREADS := 4
+SIGNOFF_TOP_THREADS := 9
 SLICE_CONFIG := signoff/wdec_slice.toml
 TOP_CONFIG := signoff/wdec_top.toml
 
@@ -104,18 +105,26 @@ early-synth: synth-slice synth-top
 	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_SYNTH_DIR)/synth.v -j $(SIGNOFF_THREADS)
 
 # SIGN-OFF
-# The slice is signed off first, since the top's run needs its verdict on the
-# same GDS.
+# The slice is signed off while the top is laid out on its views, and the
+# top's run follows, since it needs the slice's verdict on the same GDS. The
+# own checks, the top's drop with the slices' current at their stacks, and
+# the hand-off views come last. Both whole runs go to their default folders.
 .PHONY: signoff
 signoff: validate
 	$(MAKE) synth-slice
 	$(MAKE) slice-final
 	$(MAKE) slice-views
 	$(MAKE) slice-stack-sources
-	$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS)
 	$(MAKE) synth-top
-	$(MAKE) top-final
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_THREADS)
+	@mkdir -p build/signoff
+	@$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/wdec_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-final || exit 1; \
+	wait $$slice; status=$$?; tail -n 3 build/signoff/wdec_slice.log; exit $$status
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_TOP_THREADS)
+	$(MAKE) own-checks
+	$(MAKE) check-ir-spread
+	$(MAKE) check-ir-spread-damaged
+	$(MAKE) views
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the final layouts of both
@@ -131,33 +140,58 @@ own-checks:
 	$(MAKE) check-fourstate
 	$(MAKE) check-flat
 	$(MAKE) check-pll
+	$(MAKE) check-sram-pins
 	$(MAKE) check-size
 	$(MAKE) top-check-floorplan-routed
 
 # CONTINUOUS INTEGRATION
-# The layout goes as far as each level has reached so far, and the netlist of
-# the last DEF that it wrote is proved equal to the RTL. Raise a stage here
-# once the level passes it.
+# Both levels are laid out through detailed routing, and the netlist of each
+# final DEF is proved equal to the RTL. The bench, coverage and mutants run
+# beside the layouts, and each level's checks beside the next step, each job
+# at its own pinned thread count; a job's log is in build/ci/.
 CI_SLICE_STAGE ?= final
 CI_TOP_STAGE ?= final
 layout_def = $(if $(filter final,$(1)),final.def,placed.def)
 
-.PHONY: ci
-ci: model-test bench
+.PHONY: ci ci-slice ci-slice-checks ci-top-checks
+ci: model-test
+	@mkdir -p build/ci
+	@pass=1; \
+	$(MAKE) bench > build/ci/bench.log 2>&1 & bench=$$!; \
+	$(MAKE) synth-top > build/ci/synth_top.log 2>&1 & synth=$$!; \
+	$(MAKE) ci-slice || exit 1; \
+	$(MAKE) ci-slice-checks > build/ci/slice_checks.log 2>&1 & slice_checks=$$!; \
+	wait $$synth || { tail -n 20 build/ci/synth_top.log; exit 1; }; \
+	$(MAKE) top-$(CI_TOP_STAGE) || exit 1; \
+	$(MAKE) ci-top-checks || pass=0; \
+	for job in bench:$$bench slice_checks:$$slice_checks; do \
+	  wait $${job#*:} || { echo "ci: $${job%%:*} failed"; tail -n 40 build/ci/$${job%%:*}.log; pass=0; }; \
+	done; \
+	test $$pass = 1
+	@echo "ci: every step passed"
+
+ci-slice:
 	$(MAKE) synth-slice
 	$(MAKE) slice-$(CI_SLICE_STAGE)
+	$(MAKE) slice-views
+
+ci-slice-checks:
 	$(MAKE) early-slice
 	$(MAKE) slice-check-floorplan
 	$(MAKE) gate-slice
 	$(MAKE) layout-checks-slice
 	$(MAKE) equiv-slice-layout SLICE_EQUIV_DEF=build/slice/$(call layout_def,$(CI_SLICE_STAGE))
-	$(MAKE) slice-views
-	$(MAKE) synth-top
-	$(MAKE) top-$(CI_TOP_STAGE)
+
+# The own checks run beside the top's sign-off checks and its equivalence.
+ci-top-checks:
 	$(MAKE) early-top
 	$(MAKE) top-check-floorplan
 	$(MAKE) gate-top
-	$(MAKE) layout-checks-top
-	$(MAKE) own-checks
-	$(MAKE) equiv-top-layout TOP_EQUIV_DEF=build/top/$(call layout_def,$(CI_TOP_STAGE))
-	@echo "ci: every step passed"
+	@pass=1; \
+	$(MAKE) layout-checks-top > build/ci/layout_checks_top.log 2>&1 & layout=$$!; \
+	$(MAKE) equiv-top-layout TOP_EQUIV_DEF=build/top/$(call layout_def,$(CI_TOP_STAGE)) > build/ci/equiv_top.log 2>&1 & equiv=$$!; \
+	$(MAKE) own-checks || pass=0; \
+	for job in layout_checks_top:$$layout equiv_top:$$equiv; do \
+	  wait $${job#*:} || { echo "ci: $${job%%:*} failed"; tail -n 40 build/ci/$${job%%:*}.log; pass=0; }; \
+	done; \
+	test $$pass = 1

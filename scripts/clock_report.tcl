@@ -172,6 +172,7 @@ if {[llength $unclocked] > 0} {
 # The registers that an interface's inputs reach and those that drive its
 # outputs, with the spread of their arrivals about their own mean.
 set spread_limit [expr {$spread_share * $period}]
+set spread_gate [setting CLOCK_SPREAD_GATE 1]
 set interface_members [dict create]
 puts [format "  %-10s %9s %9s %9s %9s %9s" interface registers mean earliest latest spread]
 foreach {interface patterns} $interfaces {
@@ -213,7 +214,7 @@ foreach {interface patterns} $interfaces {
   set spread [expr {max($high - $centre, $centre - $low)}]
   set mark [expr {$spread > $spread_limit ? "  over" : ""}]
   puts [format "  %-10s %9d %9.1f %9.1f %9.1f %9.1f%s" $interface [dict size $members] $centre $low $high $spread $mark]
-  if {$spread > $spread_limit} {
+  if {$spread > $spread_limit && $spread_gate} {
     set failed 1
   }
 }

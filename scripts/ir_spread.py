@@ -91,6 +91,8 @@ def run_net(args, net, weights_path, out_dir):
     })
     if args.scale:
         env["IR_SCALE"] = args.scale
+    if args.at_pins:
+        env["IR_AT_PINS"] = "1"
     log_path = os.path.join(out_dir, f"{net}.log")
     with open(log_path, "w") as log:
         result = subprocess.run([args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -120,7 +122,7 @@ def read_voltages(path, net, volts):
             count += 1
             if worst_all is None or drop > worst_all[0]:
                 worst_all = entry
-            if fields[0].startswith("ir_load_") and (worst_stack is None or drop > worst_stack[0]):
+            if fields[0].startswith(("ir_load_", "u_slice_")) and (worst_stack is None or drop > worst_stack[0]):
                 worst_stack = entry
     if count == 0 or worst_stack is None:
         raise CheckError(f"{path} holds no terminal or no slice load")
@@ -146,6 +148,8 @@ def main():
     parser.add_argument("--drop-m8", action="store_true", help="take out every other M8 strap over the slices")
     parser.add_argument("--scale", default="", help="for diagnosis: LAYER=FACTOR ... on the resistances")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--at-pins", action="store_true",
+                        help="for diagnosis: each slice draws its power at its pins, as the sign-off's run does")
     parser.add_argument("--skip-unplaced", action="store_true",
                         help="for trials only: leave out powered instances that the layout lacks")
     args = parser.parse_args()

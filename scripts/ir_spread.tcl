@@ -143,6 +143,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "wdec_slice"} {
     continue
   }
+  # For diagnosis only: the slice draws its power at its own pins, as the
+  # sign-off's drop run draws it.
+  if {[info exists ::env(IR_AT_PINS)] && $::env(IR_AT_PINS)} {
+    psm::set_inst_power $inst $scene $slice_watts
+    incr slices
+    continue
+  }
   psm::set_inst_power $inst $scene 0.0
   set bbox [$inst getBBox]
   set origin_x [$bbox xMin]
