@@ -46,14 +46,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 # first, and one site is kept free on each side of every cell. Lower densities
 # spread the netlist and lengthened the wires more than they relieved the
 # routes: at 60% the wire demand at global route rose by 7% and its overflow
-# by a third. Cells swell where global routes fill over 85% of their tracks,
-# and guides.tcl thins out the crowded areas for global placement.
+# by a third. Cells swell where global routes fill over 80% of their tracks,
+# and guides.tcl thins out the crowded areas for global placement. The aim is
+# set below what global routing allows, because the placer's estimate comes
+# before the clock tree and the repair and hold buffers.
 export PLACE_DENSITY = 0.82
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/guides_done.tcl

@@ -49,3 +49,17 @@ foreach page $pages {
     guide [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax] 50 "Pins of [$page getName]"
   }
 }
+
+# MIDDLE CHANNEL
+# Global placement keeps the channel between the two pin strips free. Cells of
+# the west and east halves that it put there reached their halves over the
+# pages, where only M6 is free and the top's tracks and stack sites take much
+# of it, and they crowded the channel's south end.
+set channel_west [expr {[tcl::mathfunc::min {*}[lmap page $pages { [$page getBBox] xMax }]] + $strip}]
+set channel_east [expr {[tcl::mathfunc::max {*}[lmap page $pages { [$page getBBox] xMin }]] - $strip}]
+set page_bottom [tcl::mathfunc::min {*}[lmap page $pages { [$page getBBox] yMin }]]
+set channel [odb::dbBlockage_create $block $channel_west $page_bottom $channel_east $page_top]
+$channel setSoft
+utl::info FLW 852 [format "Middle channel kept free: (%.2f %.2f) to (%.2f %.2f) um." \
+  [expr {double($channel_west) / $micron}] [expr {double($page_bottom) / $micron}] \
+  [expr {double($channel_east) / $micron}] [expr {double($page_top) / $micron}]]
