@@ -7,7 +7,8 @@ namespace eval stack_grid {
   # TOP M8 STRAPS OVER THE SLICES
   variable m8_pitch 9.6         ;# per net, 120 M8 tracks
   variable m8_offset 2.4        ;# y of the first VDD strap centre
-  variable m8_width 0.48
+  variable m8_width 1.92        ;# the deck allows 2.0 at most
+  variable stack_rows 4         ;# cut rows of each via in a stack
 
   # M6 TRACKS LEFT TO THE TOP
   variable m6_free_every 3      ;# every third track of the M6 grid
