@@ -1067,12 +1067,13 @@ def contains(outer, inner, slack=0.0005):
             and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
 
 
-# The PLL's LEF leaves a window in its M3 to M5 obstructions at each pin,
-# reaching in from the west edge, so that the router can land on the pin by a
-# via. A shape of the pin's own net may stand in that window and nowhere else.
-PLL_ACCESS_LAYERS = ("M3", "M4", "M5")
-PLL_ACCESS_DEPTH_UM = 0.5
-PLL_ACCESS_REACH_UM = 0.25
+# The PLL's LEF leaves a window in its M4 obstruction at each pin, reaching
+# in from the west edge, so that the router can run onto the pin along its
+# track. A shape of the pin's own net may stand in that window and nowhere
+# else.
+PLL_ACCESS_LAYERS = ("M4",)
+PLL_ACCESS_DEPTH_UM = 0.288
+PLL_ACCESS_REACH_UM = 0.072
 
 
 def access_window(pin_rect, outline):

@@ -101,7 +101,12 @@ namespace eval ::plan {
   # PLL AT THE EAST END OF THE SPINE
   variable east_edge [expr {[lindex $column_x 3] + $slice_width}]
   variable pll_x [expr {$core_margin + floor(($east_edge - $pll_halo - $pll_width - $core_margin) / $site_width) * $site_width}]
-  variable pll_y [expr {$core_margin + round(($spine_bottom + ($spine_height - $pll_height) / 2 - $core_margin) / $row_height) * $row_height}]
+  # The PLL's M4 pins sit on M4 tracks (0.012 + n * 0.048) only where its
+  # origin is a multiple of 2.16 um, which is also on a row. Off the tracks,
+  # the router reaches them only by wrong-way M4 or by vias inside the
+  # outline.
+  variable pll_grid 2.16
+  variable pll_y [expr {round(($spine_bottom + ($spine_height - $pll_height) / 2) / $pll_grid) * $pll_grid}]
   variable pll_keepout [list [expr {$pll_x - $pll_halo}] [expr {$pll_y - $pll_halo}] \
     [expr {$pll_x + $pll_width + $pll_halo}] [expr {$pll_y + $pll_height + $pll_halo}]]
 

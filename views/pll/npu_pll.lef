@@ -172,11 +172,29 @@ MACRO npu_pll
     LAYER M2 ;
       RECT 0.000 0.000 48.000 36.000 ;
     LAYER M3 ;
-      RECT 0.500 0.000 48.000 36.000 ;
+      RECT 0.000 0.000 48.000 36.000 ;
     LAYER M4 ;
       RECT 0.288 0.000 48.000 36.000 ;
+      RECT 0.000 0.000 0.288 9.288 ;
+      RECT 0.000 9.456 0.288 10.248 ;
+      RECT 0.000 10.416 0.288 11.208 ;
+      RECT 0.000 11.376 0.288 12.168 ;
+      RECT 0.000 12.336 0.288 13.128 ;
+      RECT 0.000 13.296 0.288 14.088 ;
+      RECT 0.000 14.256 0.288 15.048 ;
+      RECT 0.000 15.216 0.288 16.008 ;
+      RECT 0.000 16.176 0.288 17.928 ;
+      RECT 0.000 18.096 0.288 19.848 ;
+      RECT 0.000 20.016 0.288 20.808 ;
+      RECT 0.000 20.976 0.288 21.768 ;
+      RECT 0.000 21.936 0.288 22.728 ;
+      RECT 0.000 22.896 0.288 23.688 ;
+      RECT 0.000 23.856 0.288 24.648 ;
+      RECT 0.000 24.816 0.288 25.608 ;
+      RECT 0.000 25.776 0.288 26.568 ;
+      RECT 0.000 26.736 0.288 36.000 ;
     LAYER M5 ;
-      RECT 0.500 0.000 48.000 36.000 ;
+      RECT 0.000 0.000 48.000 36.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 48.000 36.000 ;
     LAYER M7 ;
