@@ -143,6 +143,115 @@ foreach pin $slice_pins {
   utl::info FLW 962 [format "Clock of %s at %.1f ps with %d pads, %.1f ps from the aim." \
     [get_full_name $pin] $arrival $pads [expr {$arrival - $aim}]]
 }
+
+# FORWARDED CLOCKS
+# Each forwarded clock leaves from its buffer placed at its port, and must
+# reach the port with the mean clock of the port registers that the logic
+# outside samples with it: the stream ports for fabric_clk, the weight buses
+# of each slice row for the MAC clocks. The buffer's input moves up the tree
+# while the port is late, and pads go in ahead of it while it is early.
+proc ::plan::clock_arrival {instances} {
+  set total 0.0
+  foreach name $instances {
+    set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $instances]}]
+}
+set stream_registers {}
+foreach pin [get_fanout -from [get_ports s_axis_*] -endpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[[$block findInst $name] findITerm CLK] ne "NULL"} {
+      dict set stream_registers $name 1
+    }
+  }
+}
+set row_aims {}
+foreach row {south north} first {0 4} {
+  set total 0.0
+  for {set column 0} {$column < 4} {incr column} {
+    set total [expr {$total + [get_property [get_pins u_slice_[expr {$first + $column}]/clk] arrival_max_rise] + $slice_latency}]
+  }
+  dict set row_aims $row [expr {$total / 4}]
+}
+set die [$block getDieArea]
+foreach {port buffer} {fabric_clk u_clock_reset.u_fabric_clock_buffer.u_buffer
+                       mac_clk_south u_clock_reset.u_mac_south_clock_buffer.u_buffer
+                       mac_clk_north u_clock_reset.u_mac_north_clock_buffer.u_buffer} {
+  set inst [$block findInst $buffer]
+  set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set inward [expr {round(2.0 * $micron)}]
+  if {$x - [$die xMin] < $inward} {
+    set x [expr {[$die xMin] + $inward}]
+  } elseif {[$die yMax] - $y < $inward} {
+    set y [expr {[$die yMax] - $inward - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$die yMin] + $inward}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$port eq "fabric_clk"} {
+    set aim [::plan::clock_arrival [dict keys $stream_registers]]
+  } else {
+    set aim [dict get $row_aims [expr {$port eq "mac_clk_south" ? "south" : "north"}]]
+  }
+  # The buffer is kept from the repairs, and is released only while its
+  # input moves.
+  $inst setDoNotTouch 0
+  set input [$inst findITerm A]
+  set taps 0
+  set pads 0
+  for {set step 0} {$step < 12} {incr step} {
+    estimate_parasitics -placement
+    set offset [expr {[get_property [sta::find_pin $port] arrival_max_rise] - $aim}]
+    if {$offset > 10.0} {
+      set net [$input getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr taps
+    } elseif {$offset < -10.0} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $buffer/A] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name forwarded_clock_pad -net_name forwarded_clock_pad
+      incr pads
+    } else {
+      break
+    }
+  }
+  $inst setDoNotTouch 1
+  estimate_parasitics -placement
+  set arrival [get_property [sta::find_pin $port] arrival_max_rise]
+  utl::info FLW 964 [format "Forwarded clock %s at %.1f ps, %.1f ps from the mean of its port registers, %d taps up, %d pads." \
+    $port $arrival [expr {$arrival - $aim}] $taps $pads]
+}
+
+# PLL PINS
+# Each PLL pin has one M4 track into the outline, so the clock nets on its
+# pins take the default rule: the tree's double spacing asked for three
+# tracks there, the global route's last overflow.
+foreach iterm [[$block findInst u_pll] getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    utl::info FLW 965 "Default rule on [$net getName] at the PLL's pin [[$iterm getMTerm] getName]."
+  }
+}
 detailed_placement
 
 # REPAIR BEHIND THE TREE

@@ -116,13 +116,6 @@ if {[info exists ::env(TOP_SHIFT_HOLD)] && [file exists $::env(TOP_SHIFT_HOLD)]}
     }
     lassign $line name slack
     set pin [get_pins $name]
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} {
-      # A slice's scan inputs hang on the placed scan trunks, which stay as
-      # they were built.
-      utl::warn FLW 978 [format "Shift hold at %s (%.1f ps) left: a slice pin on a scan trunk." $name $slack]
-      continue
-    }
     set room [get_property $pin slack_max]
     if {$room > 40.0} {
       lappend shift_fixes $name
@@ -157,9 +150,24 @@ while {$balance && $added < 6} {
     break
   }
 }
+# A slice's scan input gets its buffer in the spine, just off the pin at the
+# slice's edge: the slice's view reads hold there some picoseconds better
+# than flat timing does (top-11: +3.5 ps by the view, -1.0 ps flat at SS on
+# u_slice_7/scan_in[2]), so the pin is buffered like any endpoint under the
+# margin.
 set index 0
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name $shift_fixes {
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+  set pin [get_pins $name]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set location {}
+  if {[[$inst getMaster] isBlock]} {
+    lassign [[$inst findITerm [lindex [split $name /] end]] getAvgXY] - x y
+    set box [$inst getBBox]
+    set step [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? 1.5 : -1.5}]
+    set location [list -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron + $step}]]]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin {*}$location \
     -buffer_name shift_hold_eco -net_name shift_hold_eco]
   set_dont_touch $buffer
   incr index
