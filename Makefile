@@ -108,7 +108,8 @@ early-synth: synth-slice synth-top
 # The slice is signed off while the top is laid out on its views, and the
 # top's run follows, since it needs the slice's verdict on the same GDS. The
 # own checks, the top's drop with the slices' current at their stacks, and
-# the hand-off views come last. Both whole runs go to their default folders.
+# the hand-off views come last. Both whole runs go to their default folders
+# and write their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: validate
 	$(MAKE) synth-slice
@@ -117,10 +118,10 @@ signoff: validate
 	$(MAKE) slice-stack-sources
 	$(MAKE) synth-top
 	@mkdir -p build/signoff
-	@$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/wdec_slice.log 2>&1 & slice=$$!; \
+	@$(SIGNOFF) run $(SLICE_CONFIG) -j $(SIGNOFF_THREADS) --record > build/signoff/wdec_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) top-final || exit 1; \
 	wait $$slice; status=$$?; tail -n 3 build/signoff/wdec_slice.log; exit $$status
-	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_TOP_THREADS)
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_TOP_THREADS) --record
 	$(MAKE) own-checks
 	$(MAKE) check-ir-spread
 	$(MAKE) check-ir-spread-damaged
