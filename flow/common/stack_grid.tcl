@@ -9,6 +9,7 @@ namespace eval stack_grid {
   variable m8_offset 2.4        ;# y of the first VDD strap centre
   variable m8_width 1.92        ;# the deck allows 2.0 at most
   variable stack_rows 4         ;# cut rows of each via in a stack
+  variable stack_pad 0.48       ;# height of the stacks' M6 and M7 pads, at most
 
   # M6 TRACKS LEFT TO THE TOP
   variable m6_free_every 3      ;# every third track of the M6 grid

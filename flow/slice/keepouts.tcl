@@ -59,7 +59,7 @@ odb::dbObstruction_create $block $m6 [$die xMin] [expr {[$die yMax] - $edge_band
 # M6 UNDER THE STACKS
 # The top's via stacks pass M6 where its M8 straps cross the M5 straps.
 set pad_width [expr {round($stack_grid::m5_width * $micron)}]
-set pad_height [expr {round($stack_grid::m8_width * $micron)}]
+set pad_height [expr {round($stack_grid::stack_pad * $micron)}]
 set pads 0
 foreach net_name {VDD VSS} {
   foreach point [stack_grid::points $net_name $width $height] {
