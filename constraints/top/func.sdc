@@ -10,6 +10,7 @@ create_generated_clock -name fabric_clk -master_clock core_clk -source [get_pins
 create_generated_clock -name mac_clk_south -master_clock core_clk -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports mac_clk_south]
 create_generated_clock -name mac_clk_north -master_clock core_clk -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports mac_clk_north]
 
+# The setup uncertainty holds the PLL's 10 ps of period jitter.
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
