@@ -50,9 +50,10 @@ faces its own edge. The PLL sits at the east end of the spine.
        eastern slice column, centred in the spine's height, pins on its west
        side
 
-In run top-11 the south row lies at y = 5.130 to 87.210 um, the spine at
+In run top-12 the south row lies at y = 5.130 to 87.210 um, the spine at
 87.210 to 148.650 um and the north row at 148.650 to 230.730 um. The PLL's
-origin was at (634.986, 99.900) um.
+origin is at (634.986, 99.360) um, a multiple of 2.16 um in y, where its M4
+pins fall on M4 tracks.
 
 The slices route signals on M1 to M6 and leave every third M6 track free
 across their area. The top routes signals on M1 to M7 and power on M8 and M9,
@@ -141,7 +142,7 @@ across both levels, with each slice's netlist and parasitics linked in. A
 positive offset means that the port sees the edge after its interface's
 registers do.
 
-Run top-11 gave these figures (ps):
+Run top-12 gave these figures (ps):
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +155,26 @@ Run top-11 gave these figures (ps):
      - FF aim
      - FF offset
    * - ``fabric_clk``
-     - 643.3
-     - 607.8
-     - +35.5
-     - 391.6
-     - 370.1
-     - +21.5
+     - 612.8
+     - 621.9
+     - -9.2
+     - 368.9
+     - 379.3
+     - -10.4
    * - ``mac_clk_south``
-     - 615.8
-     - 589.6
-     - +26.2
-     - 370.2
-     - 339.6
-     - +30.5
+     - 610.1
+     - 601.5
+     - +8.6
+     - 368.4
+     - 349.8
+     - +18.6
    * - ``mac_clk_north``
-     - 616.2
-     - 590.8
-     - +25.4
-     - 370.5
-     - 340.3
-     - +30.2
+     - 608.6
+     - 601.0
+     - +7.6
+     - 364.1
+     - 349.5
+     - +14.7
 
 Resets
 ------
@@ -244,7 +245,8 @@ nearest the mean arrival of that clock's registers, the reference that the
 sign-off's ``at_mean_arrival`` picks. The forwarded clock of each interface
 is aimed at the mean of that interface's port registers, and the flat clock
 check holds the port registers of one interface within 41 ps of their mean
-(in run top-11 at most 20.0 ps at SS and 27.5 ps at FF).
+(in run top-12 at most 28.0 ps at SS; at FF, where it is reported only, 43.3
+ps on ``wt3``).
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,8 @@ PLL supply and bumps
 The PLL runs from ``VDD_PLL`` at 0.7 V and draws 3 mA. ``VDD_PLL`` is a net
 of its own, from two bumps to the PLL's M8 supply pins, and is never joined to
 VDD. The PLL shares ``VSS`` with the core. The static drop on ``VDD_PLL`` is
-limited to 2% (14 mV), so the package and bump path must leave room for it.
+limited to 2% (14 mV), so the package and bump path must leave room for it;
+the sign-off reads 0.43% on run top-12.
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +312,20 @@ limited to 2% (14 mV), so the package and bump path must leave room for it.
    * - item
      - as built
    * - ``VDD_PLL`` straps
-     - two M9 straps, 1.6 um wide, at x = 651.08 and 671.08 um over the PLL,
+     - two M9 straps, 1.92 um wide, at x = 651.08 and 671.08 um over the PLL,
        midway between the core's M9 straps
    * - ``VDD_PLL`` bumps
      - one on each strap at the PLL's middle height, 15 um pads
+   * - core M8 straps
+     - VDD and VSS each every 9.6 um on the rows of the slices' via stacks,
+       1.92 um wide; each stack keeps four cut rows (two in the spine)
    * - core M9 straps
-     - VDD and VSS each every 20 um, 1.6 um wide
+     - VDD and VSS each every 20 um, 1.92 um wide
    * - core bumps
      - every 40 um in both directions on the M9 straps. VDD columns at
-       x = 6.08 + 40k um and rows at y = 20 + 40k um. VSS columns 10 um east
-       of the VDD columns and rows half a pitch higher (y = 40k um)
+       x = 6.08 + 40k um and rows at y = 37.93 + 40k um, so that a VDD row
+       lies on the midline between the slice rows. VSS columns 10 um east of
+       the VDD columns and rows half a pitch away (y = 17.93 + 40k um)
    * - extra VSS column
      - x = 676.08 um along the east edge, where the slices' eastern SRAM
        columns draw and the last regular VSS column (656.08 um) is more than
@@ -402,7 +409,7 @@ test mode and makes the three clock muxes select ``scan_clk``. ``scan_en`` is
      - the reference-clock flops
      - ``scan_clk`` through the reference clock mux
 
-The lengths are those of the routed netlists of runs slice-4 and top-11, as
+The lengths are those of the routed netlists of runs slice-5 and top-12, as
 the scan shift check traces them (68,510 flops in all, 7637 a slice). The
 longest chain, 3095 flops, takes about 31 us to load at 100 MHz. The scan
 shift simulation on the same netlists passed every chain with no wrong bit.

@@ -23,18 +23,27 @@ Levels and sizes
    * - level
      - module
      - instances
-     - planned cells
+     - cells as placed
      - macros
    * - slice, hard partition
      - ``wdec_slice``
      - ``u_slice_0`` to ``u_slice_7``
-     - 36,000
+     - 36,500
      - 4 ``fakeram7_128x64``, 2 ``fakeram7_256x32``
    * - top
      - ``wdec_top``
      -
-     - 28,000 of its own
+     - 56,000 of its own
      - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
+
+As placed at ``LANES`` = 4 (slice-5 and top-12, counted by ``make
+check-size`` without filler, tap, decap and edge cells), a slice holds 36,542
+cells, as planned, and the top 56,154 of its own: 16,499 logic cells, 7,442
+flip-flops and 29,585 repair buffers, of which 15,468 are hold buffers and
+7,900 slew buffers on long wires. That is twice
+the 28,000 first planned for the top, the difference almost all repair. With eight
+slices the design holds about 348,000 cells as placed, against the 316,000
+first planned, and 260,086 at synthesis.
 
 The sizing parameter is ``LANES`` of ``wdec_slice``, 4 as planned, and 2 or 6
 accepted, because two lanes share a codebook copy. The weight bus is
