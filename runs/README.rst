@@ -232,3 +232,75 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Top, third pass*
+   * - slice trial 1
+     - slice
+     - detailed route (middle channel kept free in global placement)
+     - -8.6
+     -
+     - +10.5
+     - 10 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Closure, fourth pass*
+   * - slice-5 route
+     - slice
+     - detailed route, GDS, whole sign-off (PASS)
+     - +0.9
+     - 0
+     - +12.5
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Closure, fourth pass*
+   * - top trial A
+     - top
+     - detailed route (M8 1.92 um, VSS east column, PLL pin strips)
+     - +30.2
+     - 0
+     - +10.6
+     - 4 tracks, at the PLL's pins
+     - 17 (at the PLL's pins)
+     - 163,109
+     - *Closure, fourth pass*
+   * - top trial B
+     - top
+     - detailed route (PLL pins on tracks, forwarded clocks designed)
+     - +12.4
+     - 0
+     - +11.0
+     - 2 tracks, at the PLL's pins
+     - 0
+     - 163,109
+     - *Closure, fourth pass*
+   * - top trial C
+     - top
+     - detailed route (bump rows about the midline, M9 1.92 um, default
+       rule at the PLL's pins)
+     - +12.2
+     - 0
+     - +10.8
+     - 2 tracks over the adjusted capacity
+     - 0
+     - 163,109
+     - *Closure, fourth pass*
+   * - top trial D
+     - top
+     - detailed route (the spine's stacks of two rows)
+     - +21.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 163,109
+     - *Closure, fourth pass*
+   * - top-12 route
+     - top
+     - detailed route, clock balance and repair, shift hold repair, GDS,
+       whole sign-off (OPEN, only the M4.W.3 tool row)
+     - +13.8
+     - 0
+     - +10.6
+     - 1 track over the adjusted capacity
+     - 0
+     - 163,109
+     - *Closure, fourth pass*
