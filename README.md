@@ -80,7 +80,8 @@ Closed:
   and FF, netlist, SPEF per corner and SDC per mode (see the integration
   notes, section *Hand-off views*, for their limits).
 - CI runs both levels from synthesis to GDS with every check above in about
-  34 minutes (a clean-clone run of commit `752a0b9`).
+  25 minutes (a clean-clone run of commit `94a2b67`, with an empty HOME; 34
+  minutes on `752a0b9` beside other runs).
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - DRC at the top, rule M4.W.3: the sign-off draws the SRAMs' LEF pins into
@@ -120,7 +121,7 @@ and negative slack that `signoff/pending` does not list, the sign-off's
 placement, grid, routing and rebuilt checks on each final layout, equivalence
 of each final netlist with the RTL, and the project's own checks (`make
 own-checks`). Each job runs at its own pinned thread count and writes its log
-to `build/ci/`; a clean clone took 34 minutes.
+to `build/ci/`; a clean clone took 25 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
