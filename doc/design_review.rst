@@ -25,7 +25,11 @@ the top bench or both.
        beat. The spine has three register stages, the gather takes
        ``LANES`` - 1 cycles and the slice at most 10 register stages. Striping
        words across lanes was not taken, since lanes of unequal bit rate would
-       then block each other.
+       then block each other. As built, the first beat of an even-numbered
+       group also gathers its ``GROUP`` word, and the header leaves one word
+       queued in each T2 FIFO, so beat 0 of a layer takes 15 cycles at four
+       lanes and 17 at six, over the limit (*Specification*, section
+       "Latency").
      - ``+test=latency`` at both levels (``FIGURE latency_cycles``, limit 16)
    * - R2
      - An edge station that registers ``lnk_ready`` again has three words in

@@ -46,8 +46,10 @@ slices the design holds about 348,000 cells as placed, against the 316,000
 first planned, and 260,086 at synthesis.
 
 The sizing parameter is ``LANES`` of ``wdec_slice``, 4 as planned, and 2 or 6
-accepted, because two lanes share a codebook copy. The weight bus is
-64 x ``LANES`` + 8 bits wide, 264 at four lanes, and the design holds 48 SRAMs.
+accepted, because two lanes share a codebook copy. Six lanes do not meet the
+latency limit, since they take 17 cycles against 16 on the first beat of an
+even-numbered group (section *Latency*). The weight bus is 64 x ``LANES`` + 8
+bits wide, 264 at four lanes, and the design holds 48 SRAMs.
 Slices 0 to 3 form the south row from west to east and are placed R0. Slices 4
 to 7 form the north row and are placed MX, so every weight bus faces its MAC
 cluster.
@@ -56,7 +58,9 @@ Spine
 -----
 
 Every link has exactly three register stages in the spine, so the spine's part
-of the latency is the same for every slice.
+of the latency is the same for every slice. A word can still wait in the T2
+FIFO behind earlier words, and at the start of a layer one such word costs a
+cycle (section *Latency*).
 
 - T1, the stream input register at the west end, is a two-entry skid buffer
   with a registered ``s_axis_tready``.
@@ -395,23 +399,91 @@ farthest slice, without bank conflicts or back-pressure, and the limit is 16.
 
    * - part
      - cycles at four lanes
+   * - gather, the ``GROUP`` word and one word for each lane, one beat a cycle
+     - ``LANES`` = 4
    * - spine, T1 to the slice's link register (three register stages)
      - 3
-   * - gather, one word a beat for each slice, lanes 0 to ``LANES`` - 1
-     - ``LANES`` - 1 = 3
+   * - wait in the T2 FIFO behind the word left by the header
+     - 1
    * - slice, link register to weight-bus register (eight register stages)
      - 7
    * - total
-     - 13
+     - 15
 
-The weight bus leaves the slice from its register and crosses the top without
-a register. The first beat of an even-numbered group also needs its
-``GROUP`` word, which the order rule puts one beat ahead of lane 0. For that
-beat the gather is ``LANES`` cycles, which gives 14 and leaves two cycles
-spare. The directed latency test measures beat 0 of a layer, which is such a
-beat. At six lanes the gather takes two cycles more, so the eight slice stages
-give 15 on other beats and exactly 16, with nothing spare, on the first beat
-of an even-numbered group. A ninth slice stage would then break the limit.
+The table is for the first beat of an even-numbered group, whose ``GROUP``
+word the order rule puts one beat ahead of lane 0, on a stream without gaps.
+Beat 0 of a layer is such a beat, and the directed latency test measures 15
+there. Every other beat has only its lane words to gather, ``LANES`` - 1
+cycles, and takes 14. The weight bus leaves the slice from its register and
+crosses the top without a register.
+
+The wait in the T2 FIFO comes from the header. Even in an idle slice the
+router holds a header at the head of the link input for one whole cycle before
+it starts the layer (section *Layers*), so the link input fills and
+``lnk_ready`` is low for one cycle. The edge station keeps its word, the
+credit returns a cycle late, and the FIFO misses one send. While the stream
+brings a word for the link in every cycle, as the broadcast codebook beat and
+the setup and data beats after it do, that word stays queued, and every later
+word of the link spends two cycles in the FIFO instead of one. A cycle without
+a word for the link drains it, and the figures are then 14 and 13.
+
+The table follows the last lane word of beat 0 edge by edge, with edge 0 the
+one that accepts the beat with the ``GROUP`` word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - register that loads (module)
+   * - 4
+     - T1
+     - ``beat_data`` (``wdec_stream_input``), lane 3's beat accepted
+   * - 5
+     - T2
+     - ``entry_data`` (``wdec_link_fifo``), one word ahead of it
+   * - 6
+     - T2
+     - none, the word ahead is sent
+   * - 7
+     - T3
+     - ``lnk_data``, ``lnk_valid`` (``wdec_edge_station``)
+   * - 8
+     - S1
+     - ``entry_data`` (``wdec_link_input``), the link register
+   * - 9
+     - S2
+     - ``half`` (``wdec_lane_decoder``), the bit buffer
+   * - 10
+     - S3
+     - ``valid``, ``slot_index`` (``wdec_reorder``)
+   * - 11
+     - S4
+     - the read register of the ``fakeram7_128x64`` bank, ``fill_even`` or
+       ``fill_odd`` (``wdec_scheduler``)
+   * - 12
+     - S5
+     - ``data``, ``ready`` (``wdec_reorder``)
+   * - 13
+     - S6
+     - ``aligned_vectors``, ``aligned_residual``, ``aligned_scale``,
+       ``aligned_valid`` (``wdec_dequantizer``)
+   * - 14
+     - S7
+     - the stage registers of ``wdec_e4m3_adder``, ``beat_load``
+   * - 15
+     - S8
+     - ``sum`` (``wdec_e4m3_adder``), which is ``wt_data``, and ``wt_valid``
+       (``wdec_weight_bus``)
+
+The ``GROUP`` word takes the same path four edges earlier and stands in the
+current-group register at edge 8, so it does not set the launch.
+
+At six lanes the gather takes two cycles more and nothing else changes, so the
+first beat of an even-numbered group takes 17 cycles, one over the limit, and
+other beats take exactly 16. ``LANES`` = 6 therefore does not meet the latency
+requirement. It meets it only when the link FIFO is empty as the beat's words
+arrive, and the stream after a header does not ensure that.
 
 Where requests meet
 -------------------
