@@ -72,6 +72,20 @@ as an assumption, and we name the RTL line that keeps it. The script fails on
 ``router_residual_inverted.sed``, draw 1's caught mutant 92, with a
 counterexample.
 
+We use the open prover here rather than the equivalence checker. The checker
+can hold an input only at a constant, compares macros at their pins, and sees
+the mutant only through synthesis of the mutated copy, where the prover reads
+both copies of the RTL. We tried it on each rule's module, synthesized from
+the mutated copy and checked against the original RTL. It proved the align
+mutant from a reset held for two cycles and the scheduler mutant with
+``after_head[11]`` held at 1, each in under a second. It reported a difference
+on the router and lane refill mutants, whose assumptions relate inputs to
+outputs or to the cycle before and cannot be given to it, and on the group
+fetch mutant at the write data pin of page 0's macro. It did prove
+``lane_remaining_reset.sed`` from a reset in 44 s, where the prover is
+undecided, so draw 1's 102 is proved that way. The commands and verdicts are
+in the tools record "Equivalence checks of mutants".
+
 Proof runs
 ----------
 
@@ -101,7 +115,8 @@ Proof runs
    * - ``lane_remaining_reset.sed``
      - ``wdec_lane_decoder``
      - draw 1, 102
-     - undecided after 600 s
+     - undecided after 600 s, and proved from a reset by the equivalence
+       checker in 44 s
    * - ``lane_refill_done.sed``
      - ``wdec_lane_decoder``
      - draw 2, 106
@@ -176,8 +191,9 @@ Survivors
        value inverted
      - nothing: reset also sets ``done``, which blocks every decode until a
        header loads ``remaining`` again
-     - not proved: ``lane_remaining_reset.sed`` is undecided after 600 s.
-       Stays a survivor
+     - proved from a reset held for two cycles by the equivalence checker,
+       against the netlist of the mutated copy. ``lane_remaining_reset.sed``
+       is undecided in the prover after 600 s
    * - seed 1, 5
      - ``wdec_router.sv:100``, ``~is_header`` inverted in ``blocked``
      - a lane or group word stuck behind a dry lane is never dropped, so the
@@ -355,10 +371,12 @@ No new test failed with no mutant on, so the work found no design fault.
 What was not done
 -----------------
 
-- Five mutants that we hold to change no output are not proved. The miters
-  of the lane decoder (draw 1's 102 and draw 2's 106) and of the group fetch
-  with its two pages (draw 1's 13) were still open after 600 to 900 s, and
-  draw 2's 98 and draw 3's 10 need the whole slice. Each stays a survivor.
+- Four mutants that we hold to change no output are not proved. The miters
+  of the lane decoder (draw 2's 106) and of the group fetch with its two
+  pages (draw 1's 13) were still open after 900 s, and draw 2's 98 and
+  draw 3's 10 need the whole slice. Each stays a survivor.
+- Draw 1's 102 is proved only from a reset, and through synthesis of the
+  mutated copy, whose own self-check the equivalence proof relies on.
 - Two proofs rest on assumptions about the slice around the module, which we
   checked by reading the RTL, not by proof.
 - Draw 3's 100 costs a few cycles at a page change. No figure in the

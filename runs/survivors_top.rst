@@ -258,6 +258,16 @@ Survivors
        dropped and the link stops
      - ``test=truncated,then=short``: stalls at beat 244
 
+The proof attempt on draw 1's 26 used the slice's proof script with the open
+prover, not the equivalence checker, because the checker compares macros at
+their pins. On the slice's mutant of the same kind (bit 13 of page 0's write
+data) it reported a difference at the macro's write data pin within two
+seconds, whatever the group fetch keeps of the word it reads back. Only a
+proof that reads the macro's model can show that the bit is never seen. The
+checker also holds inputs only at constants, so it cannot take the assumptions
+on the surrounding slice that some of the slice's proofs need. The runs are in
+the tools record "Equivalence checks of mutants".
+
 Figures
 -------
 

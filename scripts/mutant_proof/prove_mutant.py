@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-# usage: prove_mutant.py [--reset PORT=LEVEL] [--assume EXPR]... [--seconds N] [--out DIR] TOP RULE SOURCE...
-#   Proves that the mutant that RULE writes into one of the SOURCEs changes no output of TOP,
-#   from flops at zero. Exits 0 when proved, 1 when an output changes, 2 when undecided.
-#   EXPR names in_PORT and gold_PORT, and past_in_PORT and past_gold_PORT for their values
-#   a cycle before (zero in the first).
 import argparse
 import json
 import os
@@ -53,15 +48,28 @@ def yosys_read(sources, top):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove that a mutant changes no output.")
-    parser.add_argument("--reset", help="PORT=LEVEL held for the first two cycles")
-    parser.add_argument("--assume", action="append", default=[],
-                        help="a condition that the block around TOP keeps, in every cycle")
-    parser.add_argument("--seconds", type=int, default=600)
-    parser.add_argument("--out", type=Path)
-    parser.add_argument("top")
-    parser.add_argument("rule", type=Path)
-    parser.add_argument("sources", nargs="+")
+    parser = argparse.ArgumentParser(
+        description="Prove that the mutant which RULE writes into one of the SOURCEs changes "
+                    "no output of TOP, from flops at zero.",
+        epilog="Exits 0 when proved, 1 when an output changes, 2 when undecided in the time "
+               "given and 3 when the proof did not run.")
+    parser.add_argument("--reset", metavar="PORT=LEVEL",
+                        help="a reset input held at LEVEL for the first two cycles")
+    parser.add_argument("--assume", metavar="EXPR", action="append", default=[],
+                        help="a condition that the block around TOP keeps in every cycle, "
+                             "repeatable. It names in_PORT for an input and gold_PORT for an "
+                             "output of the original, and past_in_PORT and past_gold_PORT for "
+                             "their values a cycle before (zero in the first cycle)")
+    parser.add_argument("--seconds", metavar="N", type=int, default=600,
+                        help="time given to the prover (default %(default)s)")
+    parser.add_argument("--out", metavar="DIR", type=Path,
+                        help="work folder, emptied first (default build/mutant_proof/ "
+                             "and the rule's name)")
+    parser.add_argument("top", metavar="TOP", help="the module whose outputs are compared")
+    parser.add_argument("rule", metavar="RULE", type=Path,
+                        help="a sed rule whose '# file:' line names the source it changes")
+    parser.add_argument("sources", metavar="SOURCE", nargs="+",
+                        help="the RTL files of TOP, from the repository root")
     arguments = parser.parse_args()
 
     rule = arguments.rule.resolve()
