@@ -4,6 +4,11 @@ PROJECT_DIR := $(abspath $(TOOLS_DIR)/..)
 # TOOL COMMANDS
 SYNTH := gatesyn
 PNR := /usr/local/bin/laypnr
+# Settings of the router's own that the top's floorplan script sources.
+TOP_PNR_SETTINGS := $(TOOLS_DIR)/top_router_settings.tcl
+# Options of the router's own for the top's repairs at global route and after
+# routing: hold repair pads only the ends that miss the margin.
+TOP_REPAIR_TIMING_ARGS := -hold_missed_only
 SIM := poppy
 EQUIV := eqcheck
 
