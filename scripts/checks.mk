@@ -111,10 +111,9 @@ check-clocks-slice:
 	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CHECK_BUILD)/clocks/slice.log 2>&1; status=$$?; grep -A 30 "^clocks:" $(CHECK_BUILD)/clocks/slice.log; exit $$status
 
-# The top is measured in func at SS and FF, where the forwarded clocks are
-# held to their interfaces, and in shift at SS, reported only. The spread of
-# the port registers is held at SS and reported at FF, where the top's
-# wire-bound trunk stays later against the slices' own trees than at SS.
+# The top is measured in func at SS and FF, where the forwarded clocks and
+# the spread of each interface's port registers are held, and in shift at
+# SS, reported only.
 CHECK_TOP_FORWARDED := fabric_clk {stream} mac_clk_south {wt0 wt1 wt2 wt3} mac_clk_north {wt4 wt5 wt6 wt7}
 CLOCK_TOP_RUNS := func_slow func_fast shift_slow
 clock_top_name = $(if $(filter shift,$(1)),scan_clk,core_clk)
@@ -138,7 +137,6 @@ $(addprefix check-clocks-top-,$(CLOCK_TOP_RUNS)): check-clocks-top-%:
 	  CLOCK_SPEFS='$(CHECK_TOP_SPEFS)' CLOCK_SDC=constraints/top/$(word 1,$(subst _, ,$*)).sdc \
 	  CLOCK_NAME=$(call clock_top_name,$(word 1,$(subst _, ,$*))) \
 	  CLOCK_REPORT_ONLY=$(if $(filter shift,$(word 1,$(subst _, ,$*))),1,0) \
-	  CLOCK_SPREAD_GATE=$(if $(filter fast,$(word 2,$(subst _, ,$*))),0,1) \
 	  CLOCK_INTERFACES='$(CHECK_TOP_INTERFACES)' CLOCK_FORWARDED='$(CHECK_TOP_FORWARDED)' \
 	  $(CHECK_TIMER) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(CHECK_BUILD)/clocks/top_$*.log 2>&1

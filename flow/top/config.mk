@@ -67,6 +67,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 export TOP_SLICE_SLOW_LIB = $(TOP_SLICE_VIEWS)/wdec_slice_slow.lib
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_setup.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63 VDD_PLL 0.7

@@ -256,12 +256,16 @@ detailed_placement
 
 # REPAIR BEHIND THE TREE
 # The constraints are read again with the tree built, so that the port delays
-# count from the clock arrival at the port registers.
+# count from the clock arrival at the port registers. Only setup is repaired
+# here. The placement estimate puts the top's register tree about 23 ps
+# later at FF than it routes, and hold padded against it stayed on every
+# weight-bus bit (+41 ps at FF after routing, on a 10 ps margin), so hold
+# waits for the global route's parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 

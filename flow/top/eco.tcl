@@ -175,7 +175,11 @@ foreach name $shift_fixes {
 if {$index > 0} {
   utl::info FLW 977 "Buffered $index shift hold endpoints."
 }
-repair_timing -setup_margin 5 -hold_margin 5
+set repair_args {}
+if {[info exists ::env(TOP_REPAIR_TIMING_ARGS)]} {
+  set repair_args $::env(TOP_REPAIR_TIMING_ARGS)
+}
+repair_timing -setup_margin 5 -hold_margin 5 {*}$repair_args
 detailed_placement
 
 # The wires of every net whose pins changed or moved are taken out, and the

@@ -3,6 +3,13 @@ source $::env(SCAN_TCL_DIR)/scan.tcl
 
 set block [ord::get_db_block]
 
+# ROUTER SETTINGS
+# Settings that only the team's router knows are kept with the tools, and
+# stay in the database for every later step.
+if {[info exists ::env(TOP_PNR_SETTINGS)] && $::env(TOP_PNR_SETTINGS) ne ""} {
+  source $::env(TOP_PNR_SETTINGS)
+}
+
 # SLICES AND PLL
 foreach {name place} $::plan::slice_places {
   lassign $place x y orient

@@ -24,18 +24,19 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   TOP_PLL_VIEWS=$(TOP_PLL_VIEWS) STACK_GRID_TCL=$(TOP_STACK_GRID) \
   SCAN_TCL_DIR=$(TOP_COMMON_DIR) TOP_PLACED_DEF=$(TOP_PLACED_DEF) TOP_SLICE_GDS=$(TOP_SLICE_GDS) \
-  TOP_BUMPS=$(TOP_WORK)/bumps.toml
+  TOP_BUMPS=$(TOP_WORK)/bumps.toml TOP_PNR_SETTINGS=$(TOP_PNR_SETTINGS) \
+  TOP_REPAIR_TIMING_ARGS='$(TOP_REPAIR_TIMING_ARGS)'
 
 # STAGE INPUTS
 TOP_VIEW_FILES = $(TOP_SLICE_VIEWS)/wdec_slice.lef $(TOP_SLICE_VIEWS)/wdec_slice_slow.lib \
   $(TOP_SLICE_VIEWS)/wdec_slice_fast.lib $(TOP_PLL_VIEWS)/npu_pll.lef \
   $(TOP_PLL_VIEWS)/npu_pll_ss.lib $(TOP_PLL_VIEWS)/npu_pll_ff.lib
-TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_GRID) \
+TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_GRID) $(TOP_PNR_SETTINGS) \
   $(wildcard $(TOP_COMMON_DIR)/scan*.tcl) $(TOP_FLOW_DIR)/config.mk \
   $(addprefix $(TOP_FLOW_DIR)/,plan.tcl outline.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl pdn_done.tcl)
 TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl scan_stitch.tcl finish_place.tcl)
 TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl report.tcl)
-TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/shift_hold.tcl \
+TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/grt_setup.tcl $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/shift_hold.tcl \
   $(TOP_PROJECT)/constraints/top/shift.sdc
 TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
 
@@ -45,7 +46,7 @@ TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
 	@sha256sum $(1) < /dev/null > $@.new
-	@echo "$(PNR) $(TOP_DONT_USE) $(TOP_THREADS)" >> $@.new
+	@echo "$(PNR) $(TOP_DONT_USE) $(TOP_THREADS) $(TOP_REPAIR_TIMING_ARGS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -136,3 +137,19 @@ top-picture: $(TOP_WORK)/top_placed.png $(TOP_WORK)/top_routed.png
 top-check-floorplan: $(TOP_STAMPS)/place.done
 	python3 $(TOP_PROJECT)/scripts/check_floorplan.py --def $(TOP_PLACED_DEF) \
 	  --config $(TOP_FLOW_DIR)/config.mk --lef $(TOP_LEFS)
+
+# REPAIR BUFFER CENSUS
+# Hold and slew buffers of the routed top by interface and by the step that
+# put them in (scripts/buffer_census.tcl).
+TOP_CENSUS = $(TOP_WORK)/census
+.PHONY: top-buffer-census
+top-buffer-census: $(TOP_STAMPS)/route.done
+	@mkdir -p $(TOP_CENSUS)
+	CENSUS_DB=$(TOP_RESULTS)/4_cts.odb CENSUS_NAMES=$(TOP_CENSUS)/tree.names \
+	  $(PNR) -no_init -no_splash -exit $(TOP_PROJECT)/scripts/buffer_census.tcl > $(TOP_CENSUS)/tree.log 2>&1
+	CENSUS_DB=$(TOP_RESULTS)/5_1_grt.odb CENSUS_NAMES=$(TOP_CENSUS)/global_route.names \
+	  $(PNR) -no_init -no_splash -exit $(TOP_PROJECT)/scripts/buffer_census.tcl > $(TOP_CENSUS)/global_route.log 2>&1
+	CENSUS_DB=$(TOP_RESULTS)/5_route.odb CENSUS_TREE=$(TOP_CENSUS)/tree.names \
+	  CENSUS_GLOBAL=$(TOP_CENSUS)/global_route.names CENSUS_OUT=$(TOP_CENSUS)/census.txt \
+	  $(PNR) -no_init -no_splash -exit $(TOP_PROJECT)/scripts/buffer_census.tcl > $(TOP_CENSUS)/census.log 2>&1
+	cat $(TOP_CENSUS)/census.txt
