@@ -68,7 +68,9 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_SLICE_SLOW_LIB = $(TOP_SLICE_VIEWS)/wdec_slice_slow.lib
 
 # GLOBAL ROUTE
+# Hold is repaired from here on, with the kit's delay cells.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_setup.tcl
+export TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

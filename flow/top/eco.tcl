@@ -175,6 +175,8 @@ foreach name $shift_fixes {
 if {$index > 0} {
   utl::info FLW 977 "Buffered $index shift hold endpoints."
 }
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 set repair_args {}
 if {[info exists ::env(TOP_REPAIR_TIMING_ARGS)]} {
   set repair_args $::env(TOP_REPAIR_TIMING_ARGS)
