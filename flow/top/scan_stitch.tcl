@@ -158,3 +158,44 @@ foreach {chain flops} $chains {
   $head_si connect $after
   utl::info FLW 943 "Chain $chain starts at [$nearest getName], [format %.1f [expr {double($best) / [$block getDbUnitsPerMicron]}]] um from its port."
 }
+
+# PORT BUFFERS
+# The flow's port buffering runs before the chains are stitched, and leaves
+# out ports under case analysis and ports whose loads are kept cells. So the
+# slices' scan outputs can reach their ports straight from a slice, and
+# scan_clk meets the kept clock muxes. Each such port gets a buffer of its
+# own, kept from the repairs.
+set port_cell BUFx3_ASAP7_75t_SL
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$output && [$iterm isOutputSignal] && ![string match BUF* [[$inst getMaster] getName]]} {
+      set bare 1
+    }
+    if {!$output && [$iterm isInputSignal] && [$inst isDoNotTouch]
+        && ![string match BUF* [[$inst getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  if {$output} {
+    set buffer [insert_buffer -buffer_cell $port_cell -load_pins [get_ports [$bterm getName]] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_cell -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port]
+  }
+  set_dont_touch $buffer
+  incr added
+}
+utl::info FLW 944 "Buffered $added ports that met logic directly."
