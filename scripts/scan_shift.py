@@ -15,7 +15,7 @@ from scan_testbench import write_testbench  # noqa: E402
 PROJECT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF([HL])x\w*_ASAP7_75t_\w+$")
 OTHER_VT = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
