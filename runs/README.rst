@@ -336,3 +336,57 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Release 1.1 pass*
+   * - top T13
+     - top
+     - top-13's sources built again on this machine (the same cell counts
+       and flat figures), read for the buffer census
+     - +18.4
+     - 0
+     - +10.7
+     - 1 track over the adjusted capacity
+     - 0
+     - 163,109
+     - *Top-13, repair buffers by cause*
+   * - top trials A to I
+     - top
+     - detailed route, repair settings one at a time (table in the record)
+     - +6.8 to +48.5
+     - 0
+     - +8.0 to +12.0
+     - 0 to 2 tracks
+     - 0
+     - 163,109
+     - *Release 1.2 pass*
+   * - top trial J
+     - top
+     - detailed route, GDS (trial G2 with a kept buffer at each port that
+       met logic)
+     - +24.2
+     - 0
+     - +10.5
+     - 1 track over the adjusted capacity
+     - 0
+     - 163,109
+     - *Release 1.2 pass*
+   * - slice-7 route
+     - slice
+     - slice-6 built again by ``make signoff`` (the same layout and
+       figures), whole sign-off (PASS)
+     - +0.9
+     - 0
+     - +12.5
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.2 pass*
+   * - top-14 route
+     - top
+     - trial J built again by ``make signoff`` (the same DEF), whole
+       sign-off (OPEN, only the M4.W.3 tool row)
+     - +24.2
+     - 0
+     - +10.5
+     - 1 track over the adjusted capacity
+     - 0
+     - 163,109
+     - *Release 1.2 pass*
