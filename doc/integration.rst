@@ -50,7 +50,7 @@ faces its own edge. The PLL sits at the east end of the spine.
        eastern slice column, centred in the spine's height, pins on its west
        side
 
-In run top-13 the south row lies at y = 5.130 to 87.210 um, the spine at
+In run top-14 the south row lies at y = 5.130 to 87.210 um, the spine at
 87.210 to 148.650 um and the north row at 148.650 to 230.730 um. The PLL's
 origin is at (634.986, 99.360) um, a multiple of 2.16 um in y, where its M4
 pins fall on M4 tracks.
@@ -142,7 +142,7 @@ across both levels, with each slice's netlist and parasitics linked in. A
 positive offset means that the port sees the edge after its interface's
 registers do.
 
-Run top-13 gave these figures (ps):
+Run top-14 gave these figures (ps):
 
 .. list-table::
    :header-rows: 1
@@ -155,26 +155,26 @@ Run top-13 gave these figures (ps):
      - FF aim
      - FF offset
    * - ``fabric_clk``
-     - 614.2
-     - 623.5
-     - -9.3
-     - 369.4
-     - 379.9
-     - -10.5
+     - 612.1
+     - 624.1
+     - -11.9
+     - 366.2
+     - 377.8
+     - -11.6
    * - ``mac_clk_south``
-     - 612.3
-     - 603.1
-     - +9.2
-     - 369.3
-     - 350.5
-     - +18.9
+     - 619.8
+     - 598.7
+     - +21.1
+     - 380.6
+     - 347.8
+     - +32.8
    * - ``mac_clk_north``
-     - 610.4
-     - 602.6
-     - +7.8
-     - 364.9
-     - 350.2
-     - +14.7
+     - 589.5
+     - 598.7
+     - -9.1
+     - 361.5
+     - 347.8
+     - +13.7
 
 Resets
 ------
@@ -245,8 +245,8 @@ nearest the mean arrival of that clock's registers, the reference that the
 sign-off's ``at_mean_arrival`` picks. The forwarded clock of each interface
 is aimed at the mean of that interface's port registers, and the flat clock
 check holds the port registers of one interface within 41 ps of their mean
-(in run top-13 at most 28.6 ps at SS; at FF, where it is reported only, 43.4
-ps on ``wt3``).
+at SS and at FF (in run top-14 at most 28.3 ps at SS, on the stream
+registers, and 32.2 ps at FF, on ``wt2``).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ The PLL runs from ``VDD_PLL`` at 0.7 V and draws 3 mA. ``VDD_PLL`` is a net
 of its own, from two bumps to the PLL's M8 supply pins, and is never joined to
 VDD. The PLL shares ``VSS`` with the core. The static drop on ``VDD_PLL`` is
 limited to 2% (14 mV), so the package and bump path must leave room for it;
-the sign-off reads 0.43% on run top-13.
+the sign-off reads 0.43% on run top-14.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ test mode and makes the three clock muxes select ``scan_clk``. ``scan_en`` is
      - the reference-clock flops
      - ``scan_clk`` through the reference clock mux
 
-The lengths are those of the routed netlists of runs slice-6 and top-13, as
+The lengths are those of the routed netlists of runs slice-7 and top-14, as
 the scan shift check traces them (68,510 flops in all, 7637 a slice). The
 longest chain, 3095 flops, takes about 31 us to load at 100 MHz. The scan
 shift simulation on the same netlists passed every chain with no wrong bit.
@@ -565,7 +565,7 @@ passes no rising edge through them. Written by the open timer, the top's
 ``shift`` view had named ``u_clock_reset.u_lock_sync.first_stage``, which is
 clocked ahead of the core clock gate and trunk, as the reference of the core
 scan budgets. It now names a core register
-(``u_link_0.u_fifo.entry_data[3][34]`` on top-13, in both modes).
+(``u_link_5.u_fifo.credits[1]`` on top-14, in both modes).
 
 ``make views`` then checks the constraints of each level and mode in the
 router's timer (``VIEWS_TIMER``, OpenROAD where the tools' make include names

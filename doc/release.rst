@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the weight-stream decoder as ``make signoff`` built and judged
+it in a clean clone of commit ``b4d25ea``: slice-7 and top-14 (see the run
+records *Top-13, repair buffers by cause* and *Release 1.2 pass*). Later
+commits change only documents, records and the pending list.
+
+Release 1.2 changes the top's implementation, not its function. The RTL, the
+constraints, the testbenches and the slices are those of release 1.1, and
+slice-7's layout and figures are slice-6's. The releases 1.1 (``87f02aa``)
+and 1.0 (``9a094d7``) still build.
+
+What changed:
+
+- The top's repair buffers were traced to their causes and recovered at
+  them: the router's noise cures are off for the top, hold is repaired from
+  global route on and only at ends that miss the margin, and hold repair may
+  use the kit's delay cells. The top went from 55,812 to 33,853 cells of its
+  own, and the design from 348,148 to 326,189.
+- Each port that the flow's port buffering leaves meeting logic gets a kept
+  buffer of its own (36 ports). In release 1.1 the noise cures had buffered
+  them by chance.
+- The flat clock check now holds the port-register spread at FF as well as
+  at SS.
+- The scan shift check passes through the kit's ``CKINVDC`` inverters.
+- The specification's latency table follows the RTL cycle by cycle to the
+  measured 15 cycles, and says that six lanes give 17, over the limit.
+
+Before and after, from the same sign-off settings and own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (top-13)
+     - release 1.2 (top-14)
+   * - top cells as placed (own)
+     - 55,812
+     - 33,853
+   * - of which hold / slew buffers
+     - 15,226 / 7,811
+     - 1,399 / 159
+   * - design cells as placed
+     - 348,148
+     - 326,189
+   * - top cell area (sign-off)
+     - 7,063.7 um2
+     - 5,238.6 um2
+   * - top power, sign-off, less eight slices' 53.77 mW
+     - 25.1 mW (455.3 in all)
+     - 21.4 mW (451.6 in all)
+   * - setup at SS (sign-off)
+     - +31.3 ps
+     - +27.7 ps
+   * - hold at FF (sign-off)
+     - +9.8 ps
+     - +8.4 ps
+   * - flat setup at SS / hold at FF, func
+     - +0.9 / +10.7 ps
+     - +0.9 / +10.5 ps
+   * - flat hold at FF, shift
+     - +8.9 ps
+     - +10.5 ps
+   * - insertion at SS, flat
+     - 643.1 ps
+     - 639.4 ps
+   * - port-register spread, worst at SS / FF
+     - 28.6 / 43.4 ps
+     - 28.3 / 32.2 ps
+   * - forwarded clocks, worst offset at SS / FF
+     - +9.2 / +18.9 ps
+     - +21.1 / +32.8 ps
+   * - static drop VDD / VSS (sign-off)
+     - 1.15% / 1.80%
+     - 1.15% / 1.80%
+   * - global-route overflow / router violations
+     - 1 track / 0
+     - 1 track / 0
+
+Signed off
+~~~~~~~~~~
+
+- The slice, ``wdec_slice``: SIGNOFF PASS, 29 checks, figures as in release
+  1.1 (setup +5.7 ps, hold +12.1 ps, drop 0.38%).
+- The top, ``wdec_top``: SIGNOFF OPEN, 29 checks passed, drc open only
+  under the ``tool:`` row on rule M4.W.3 (1319 markers). Setup +27.7 ps (was
+  +31.3), hold +8.4 ps (was +9.8), drop 1.15% on VDD, 1.80% on VSS and 0.43%
+  on VDD_PLL, as before. Mutants 29 of 30 and 20 of 20 in control logic (was
+  19 of 20).
+  The top is therefore not signed off in the sign-off's own terms.
+
+The own checks pass on both layouts, ``make views`` writes both levels'
+views and agrees with the project's constraints in every group, and the
+damaged cases fail as they must.
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` with its figure and cause:
+
+- DRC rule M4.W.3 at the top, a ``tool:`` row, tried again at this release
+  with sign-off 1.6d (1319 markers). ``make check-sram-pins`` stands in.
+- Global-route overflow before detailed routing: 12 tracks in the slice (2
+  after the repairs at global route) and 1 in the top, all on edges with
+  free tracks.
+- The top's cells are 5,853 over the 28,000 first planned. Beyond its
+  24,614 synthesized cells it holds the ports' buffers (2,773, the 36 kept
+  ones among them), placement's buffers on the long spine wires (3,209),
+  the partial-sum repeaters (1,024) and the hold buffers that the clock's
+  skew at FF and the stream budgets' derates ask for (1,399). The edge
+  stations stand at the west end, not at the slice pins as the
+  specification plans.
+- Mutant survivors that no test catches, each with its reason in the
+  survivor records.
+
 Release 1.1
 -----------
 

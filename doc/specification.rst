@@ -33,17 +33,23 @@ Levels and sizes
    * - top
      - ``wdec_top``
      -
-     - 56,000 of its own
+     - 34,000 of its own
      - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
 
-As placed at ``LANES`` = 4 (slice-6 and top-13, counted by ``make
+As placed at ``LANES`` = 4 (slice-7 and top-14, counted by ``make
 check-size`` without filler, tap, decap and edge cells), a slice holds 36,542
-cells, as planned, and the top 55,812 of its own: 16,503 logic cells, 7,442
-flip-flops and 29,242 repair buffers, of which 15,226 are hold buffers and
-7,811 slew buffers on long wires. That is twice
-the 28,000 first planned for the top, the difference almost all repair. With eight
-slices the design holds about 348,000 cells as placed, against the 316,000
-first planned, and 260,086 at synthesis.
+cells, as planned, and the top 33,853 of its own: 16,238 logic cells, 7,442
+flip-flops, 416 clock-tree cells, 819 gates that repair rebuilt, 1,257 cells
+that the flow adds on purpose (the partial-sum repeaters, the scan trunks and
+36 kept port buffers among them) and 7,663 repair buffers. Of these, 1,399
+are hold buffers, 159 the shift mode's own hold buffers, 159 slew buffers,
+2,737 the ports' own and 3,209 those of timing-driven placement on the long
+spine wires. The top is 5,853 cells over the 28,000 first
+planned, and with eight slices the design holds 326,189 cells as placed,
+3.2% over the 316,000 first planned, and 260,086 at synthesis. Release 1.1
+placed 55,812 top cells, of which 15,226 hold and 7,811 slew buffers, which
+the run record *Top-13, repair buffers by cause* traces to the router's
+repairs.
 
 The sizing parameter is ``LANES`` of ``wdec_slice``, 4 as planned, and 2 or 6
 accepted, because two lanes share a codebook copy. Six lanes do not meet the
@@ -73,6 +79,12 @@ cycle (section *Latency*).
   are flops, and it uses ``lnk_ready``, itself a flop in the slice, directly as
   its load enable. Re-registering ready there would leave three words in flight
   after the slice stops, one more than the slice's skid buffer holds.
+
+As built, the placer keeps every link's FIFO and edge station at the west
+end of the spine beside T1, so the hop from the edge station to the slice is
+up to 420 um long (slices 3 and 7) and driven through repeaters. Fencing the
+stations at the slice pins moved the repeaters to the FIFO-to-station hop
+and saved no cells (run record *Release 1.2 pass*).
 
 A broadcast beat (eight ``CODEBOOK`` tags) is expanded at T2 onto all eight
 links, one vector a cycle, and ``s_axis_tready`` is low for the seven extra

@@ -12,25 +12,25 @@ and the clocking team's PLL. The design holds 48 SRAMs.
 ![routed top](runs/pictures/top_routed.png)
 
 The slice is **signed off**: `signoff run signoff/wdec_slice.toml` says
-SIGNOFF PASS on the routed slice-6 (both modes, SS, TT and FF). The top, laid
-out on those slices (run top-13), says SIGNOFF OPEN in its whole sign-off
+SIGNOFF PASS on the routed slice-7 (both modes, SS, TT and FF). The top, laid
+out on those slices (run top-14), says SIGNOFF OPEN in its whole sign-off
 run: 29 checks pass, among them slack in both modes at every corner, ir,
 clocks, electrical, crossings, lvs, routing, equivalence, gate-level
 simulation, coverage, mutants and levels, and drc stands open only under the
 `tool:` row on rule M4.W.3, for which an own check stands in. The design as a
 whole is therefore **not signed off**: the top is SIGNOFF OPEN, not PASS.
 
-**Release 1.1** is this state (release note: [doc/release.rst](doc/release.rst)).
-`make signoff` built and judged both levels in a clean clone from the
-sources at commit `87f02aa` (the slice's sign-off ran at `c72df1e`, whose
-slice inputs are the same, and the top's sign-off and every step after it at
-`87f02aa`, which mended the top bench after the first top run's gate-level
-simulation failed on it). Later commits change only documents, records and
-the pending list. The figures below come from those runs, slice-6 and
-top-13, recorded in [runs/](runs/README.rst) and
-[runs/signoff.csv](runs/signoff.csv), and from the own checks on the same
-layouts. Release 1.0 (commit `9a094d7`, runs slice-5 and top-12) still
-builds.
+**Release 1.2** is this state (release note: [doc/release.rst](doc/release.rst)).
+`make signoff` built and judged both levels in a clean clone of commit
+`b4d25ea`. Later commits change only documents, records and the pending
+list. The figures below come from those runs, slice-7 and top-14, recorded
+in [runs/](runs/README.rst) and [runs/signoff.csv](runs/signoff.csv), and
+from the own checks on the same layouts. Release 1.2 recovers the top's
+repair buffers at their causes (55,812 to 33,853 cells of its own; see
+[runs/top_13_buffers.rst](runs/top_13_buffers.rst) and
+[runs/release_1_2.rst](runs/release_1_2.rst)) and changes no function.
+Releases 1.1 (commit `87f02aa`, runs slice-6 and top-13) and 1.0 (commit
+`9a094d7`, runs slice-5 and top-12) still build.
 
 The RTL is frozen at commit `7da1f0d` (see the specification, section
 *RTL freeze*, for the die areas that the outline gives).
@@ -39,27 +39,27 @@ The RTL is frozen at commit `7da1f0d` (see the specification, section
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +5.7 ps (sign-off); top +31.3 ps (sign-off, slices by their views); flat across both levels +0.9 ps, inside a slice (own script) | slice-6, top-13 |
-| hold, every corner and mode | >= 0 | slice +12.1 ps (sign-off); top +9.8 ps (sign-off); flat at FF +10.7 ps in func and +8.9 ps in shift, +32.4 ps at SS (own script) | slice-6, top-13 |
+| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +5.7 ps (sign-off); top +27.7 ps (sign-off, slices by their views); flat across both levels +0.9 ps, inside a slice (own script) | slice-7, top-14 |
+| hold, every corner and mode | >= 0 | slice +12.1 ps (sign-off); top +8.4 ps (sign-off); flat at FF +10.5 ps in func and in shift, +32.4 ps at SS (own script) | slice-7, top-14 |
 | weights per lane per cycle, uniform random indices | >= 7 | 7.482 (slice bench), 7.411 (top bench, lowest slice) | bench `+test=workload` |
 | latency, stream to weights at the top edge | <= 16 cycles | 15 | bench `+test=latency` |
-| partial sums, pin to pin | 180 ps | 112.1 ps at SS, 75.6 ps at FF, flat (own script) | top-13 |
-| insertion, PLL output to any core flop | <= 650 ps | 643.1 ps at SS, flat (own script) | top-13 |
-| port registers of one interface | within 5% of the period (41 ps) of their mean | 28.6 ps worst at SS (`wt2`), stream 9.2 ps, flat (own script); at FF 43.4 ps on `wt3`, reported and open; slice (sign-off) port skew 22.3 ps | top-13, slice-6 |
-| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -9.3 / -10.5 ps, mac_clk_south +9.2 / +18.9 ps, mac_clk_north +7.8 / +14.7 ps at SS / FF, flat (own script) | top-13 |
-| slice utilization | 60% | 60.0% routed (own script; sign-off 59.96%) | slice-6 |
-| SLVT share | <= 35% of cells | slice 20.0%, top 11.3% (own script) | slice-6, top-13 |
-| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-6 |
-| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.79%, VSS 1.68% (own script) | top-13 |
-| static IR, top plus slice | 3% | VDD 2.17%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-13, slice-6 |
-| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-13 |
-| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-13 |
-| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-13 |
-| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-6, top-13 |
-| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-6, top-13 |
-| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,542 a slice and 55,812 top as placed, 348,148 with eight slices; 29,435 and 24,614 at synthesis (own script; the specification now gives the sizes as placed) | slice-6, top-13 |
+| partial sums, pin to pin | 180 ps | 113.8 ps at SS, 76.8 ps at FF, flat (own script) | top-14 |
+| insertion, PLL output to any core flop | <= 650 ps | 639.4 ps at SS, flat (own script) | top-14 |
+| port registers of one interface | within 5% of the period (41 ps) of their mean | 28.3 ps worst at SS (stream), 32.2 ps worst at FF (`wt2`), both held, flat (own script); slice (sign-off) port skew 22.3 ps | top-14, slice-7 |
+| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -11.9 / -11.6 ps, mac_clk_south +21.1 / +32.8 ps, mac_clk_north -9.1 / +13.7 ps at SS / FF, flat (own script) | top-14 |
+| slice utilization | 60% | 60.0% routed (own script; sign-off 59.96%) | slice-7 |
+| SLVT share | <= 35% of cells | slice 20.0%, top 10.0% (own script) | slice-7, top-14 |
+| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-7 |
+| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-14 |
+| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-14, slice-7 |
+| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-14 |
+| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-14 |
+| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-14 |
+| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-7, top-14 |
+| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-7, top-14 |
+| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,542 a slice and 33,853 top as placed, 326,189 with eight slices (3.2% over 316,000); 29,435 and 24,614 at synthesis (own script). Release 1.1 placed 55,812 top cells, 348,148 in all | slice-7, top-14 |
 | SRAMs | 48 | 48 | |
-| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-6, top-13 |
+| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-7, top-14 |
 
 ## What is closed and what is open
 
@@ -75,18 +75,30 @@ Closed:
   [runs/survivors_slice.rst](runs/survivors_slice.rst) and
   [runs/survivors_top.rst](runs/survivors_top.rst). Draw 1 in the release
   runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 19 of
-  20.
-- Slice: laid out to GDS, **SIGNOFF PASS** (slice-6).
+  20 (release 1.1; the release 1.2 runs give slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20). The proofs use the
+  open prover, for reasons that the survivor records give.
+- Slice: laid out to GDS, **SIGNOFF PASS** (slice-7, the same layout as
+  slice-6).
 - Top: floorplan, placement, designed clock trunk, forwarded clocks built
   against their interfaces, routing with no router violation, a post-route
   repair that balances the top's registers with the slices' and repairs
   setup, hold and shift hold, GDS, and a whole sign-off run (SIGNOFF OPEN,
   only the M4.W.3 `tool:` row).
+- The top's repair buffers, traced to their causes in
+  [runs/top_13_buffers.rst](runs/top_13_buffers.rst): the router's noise
+  cures, which no limit asks for, are off for the top; hold is repaired from
+  global route on, only at the ends that miss the margin and with the kit's
+  delay cells. The top went from 55,812 to 33,853 cells of its own (15,226 to
+  1,399 hold and 7,811 to 159 slew buffers) and the design from 348,148 to
+  326,189, with every timing, clock and drop figure still met (see
+  [runs/release_1_2.rst](runs/release_1_2.rst)).
+- Port-register spread within 41 ps at FF as well as SS, now held by the
+  flat clock check.
 - The power grid of the top meets the drop limits in the sign-off's own run
   and with the slices' current drawn at their stacks (own script). Its edge
   bands now hold a ground strap and a 0.4 um VDD strap each, in place of the
-  two M8 stubs 80 nm apart that the deck read as M8.S.6 and M8.S.8: top-13's
-  windows hold no marker of either rule (see
+  two M8 stubs 80 nm apart that the deck read as M8.S.6 and M8.S.8: the
+  sign-off's windows have held no marker of either rule since top-13 (see
   [runs/release_1_1.rst](runs/release_1_1.rst)).
 - The project's own checks on both routed levels, in CI: scan shift through
   all 40 chains (4 and 36), four-state run, SLVT share, utilization, flat
@@ -97,25 +109,26 @@ Closed:
   and FF, netlist, SPEF per corner and SDC per mode. The SDC names each port
   budget's reference register, and `make views` reads each SDC alone on the
   views' netlist and parasitics and compares every port group's worst setup
-  and hold slack with the project's constraints (0.00 ps apart on top-13 and
-  slice-6, within 1 ps required); it fails on the SDC that release 1.0 wrote.
+  and hold slack with the project's constraints (0.00 ps apart on top-14 and slice-7, within 1 ps
+  required); it fails on the SDC that release 1.0 wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
-  22 minutes (a clean-clone run of commit `87f02aa` with an empty HOME).
+  19 minutes (a clean-clone run of commit `b4d25ea` with an empty HOME,
+  beside the release run).
 
 Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - DRC at the top, rule M4.W.3: the sign-off draws the SRAMs' LEF pins into
   the slice's own run but not into the top's, where the SRAMs sit empty in
   the slice's GDS, so the slice's 2004 supply vias onto the SRAMs' M4 pins
-  read as stand-alone M4 there (1279 markers in top-13's windows). Listed as
-  a `tool:` row and tried again at this release; the own check `make
+  read as stand-alone M4 there (1319 markers in top-14's windows). Listed
+  as a `tool:` row and tried again at this release with sign-off 1.6d; the
+  own check `make
   check-sram-pins` stands in and finds every such shape inside a pin of its
   own net.
 - Global routing leaves 12 tracks over the adjusted capacity in the slice (2
-  after the repairs at global route) and 1 in the top, all on edges with
-  free tracks; detailed routing ends with no violation at both levels.
-- Port-register spread at FF in flat timing: 43.4 ps on `wt3` against 41 ps,
-  reported and not held (at SS 28.6 ps).
+  after the repairs at global route) and 1 in the top (at another edge than
+  in release 1.1), all on edges with free tracks; detailed routing ends with
+  no violation at both levels.
 - Mutant survivors that no short test reaches or that are argued to change
   no output without a finished proof, listed with their reasons in the
   survivor records (among them one control survivor of the top's `--seed 1`
@@ -123,10 +136,18 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
 - At one beat per group the slice gives 6.4 weights per lane per cycle,
   bound by the link and the single-port group page; the requirement's rate
   is met for groups of two beats or more.
-- The spine's latency is 4 cycles from acceptance to the slice's link
-  capture, where the plan gave 3 (15 in all, within 16).
-- The top's cells as placed are twice the plan's 28,000, almost all of it
-  repair buffers (15,226 hold and 7,811 slew buffers).
+- Latency is 15 cycles at four lanes, within 16, where the plan gave 13: a
+  word waits a cycle in the T2 FIFO behind the word that a layer's header
+  leaves there (specification, section *Latency*). At six lanes, which the
+  sizing parameter's range accepts, it would be 17, over the limit; the
+  specification says so, and no RTL change was made.
+- The top holds 33,853 cells of its own, 5,853 over the plan's 28,000: the
+  ports' buffers, placement's buffers on the long spine wires, the
+  partial-sum repeaters and 1,399 hold buffers that the clock's skew at FF
+  (the top's register tree is wire-bound, the slices' trees cell-bound) and
+  the stream budgets' derates ask for. The links' edge stations stand at the
+  west end of the spine, not at the slice pins as the specification plans;
+  fencing them there saved no cells (trial H).
 
 ## Building and testing
 
@@ -143,7 +164,7 @@ placement, grid, routing and rebuilt checks on each final layout, equivalence
 of each final netlist with the RTL, the project's own checks (`make
 own-checks`), and the slice's hand-off constraint check with its damaged
 case (`make views-check-slice views-check-slice-damaged`). Each job runs at its own pinned thread count and writes its log
-to `build/ci/`; a clean clone of commit `87f02aa` took 22 minutes.
+to `build/ci/`; a clean clone of commit `b4d25ea` took 19 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
