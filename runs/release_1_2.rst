@@ -212,6 +212,17 @@ the flow. A margin of 5 ps at global route (trial F) saved 362 cells and
 tripled the shift-mode buffers of the routed repair (93 to 313), so it was
 not taken.
 
+Shift mode
+----------
+
+The routed repair's list of ends under 10 ps of hold in shift grew from 2 in
+top-13 to 159 in top-14, each buffered at the end. All but three are the
+stream input registers' data pins (``skid_data``, ``beat_data``,
+``skid_tags``, at +4.0 ps and more before the buffer), whose shift-mode
+budget the functional repairs no longer pad in passing. The other three are
+two slices' ``wt_credit`` pins and one status counter. No chain hop is among
+them, so chain order and lock-up latches were not in question.
+
 Tried and not taken
 -------------------
 
