@@ -131,8 +131,8 @@ Cells are the top's own as the routed database holds them, counted as
 Noise cures
 -----------
 
-The router's repair at global route buffered 7,992 nets "into or over blocks
-that need sharper edges" on top-13 and resized 5,045 cells. These cures
+The router's repair at global route buffered 7,992 nets into or over the
+slices for faster edges on top-13 and resized 5,045 cells. These cures
 guard against neighbours that could flip a slow edge. The specification has
 no such limit and the sign-off does not check it, so they are now off for the
 top (``TOP_PNR_SETTINGS`` in ``tools/tools.mk``, sourced by the floorplan
@@ -162,8 +162,8 @@ buffers, 3,576 in its first pass while the total negative slack moved by
 48 ps of 29,868 ps, and still left ends at -30.0 ps for the routed repair.
 On the same database at the start of that step, timed at FF alone, the
 repair as the flow calls it added 7,210 buffers and left a scan input at
--48.3 ps. Limited to the ends that miss the margin (``-hold_missed_only``,
-in ``TOP_REPAIR_TIMING_ARGS``) it added 982 and met the margin at every
+-48.3 ps. Limited to the ends that miss the margin (the router's option for
+it, which ``TOP_REPAIR_TIMING_ARGS`` holds) it added 982 and met the margin at every
 end. The stage's own repair gets the option through a
 wrapper of the flow's repair helper (``flow/top/grt_setup.tcl``), and the
 routed repair passes it too. The weight buses, which trial A left at +41 ps

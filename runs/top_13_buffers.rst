@@ -107,11 +107,12 @@ Slew buffers
 ------------
 
 Of the 7,811 slew buffers, 7,646 came from the repair at global route. Its
-report gives the cause. It found 29 slew violations, 14 capacitance
-violations and 606 long wires, and 9,582 nets "into or over blocks that need
-sharper edges", and buffered 7,992 nets. These are the router's noise cures,
-which sharpen edges on nets into or over the slices against neighbours that
-could flip them. Neither the specification nor the sign-off asks for them
+report gives the cause. It counted 29 slew violations, 14 capacitance
+violations and 606 long wires, and about 9,600 nets into or over the slices
+whose edges it wanted faster, and it buffered 7,992 nets. These are the
+router's noise cures, which speed up edges on nets into or over hardened
+blocks against neighbours that could flip them (the tools record gives the
+router's own terms). Neither the specification nor the sign-off asks for them
 (the sign-off's electrical check holds slew, capacitance and fanout to the
 libraries' limits). The same repair resized 5,045 cells, and the hold repair
 that followed put 9,144 hold buffers in, 8,233 of them on the weight buses.
