@@ -111,6 +111,14 @@ Cells are the top's own as the routed database holds them, counted as
      - +24.2
      - +10.5
      - 1 track
+   * - K
+     - top registers aimed 20 ps before the slices' at SS (J)
+     - 33,031
+     - 758
+     - 163
+     - +21.8
+     - +9.3
+     - 1 track
    * - H
      - edge stations fenced at the slice pins (G2)
      - 34,680
@@ -252,8 +260,18 @@ between them. On the release layout flat timing reads the weight buses'
 hold at +20.2 ps and the stream ports' at +13.9 ps at FF, and the spread of
 every interface's port registers is 28.3 ps at worst at SS and 32.2 ps at
 FF, so the flat clock check now holds the spread at FF too and the open row
-for it is gone. Balancing the tree at both corners, with shorter wire-bound
-hops or a tree that taps the slices' trunk, stays for a later pass.
+for it is gone.
+
+Trial K tried the simplest answer on trial J's flow: the top's registers
+aimed 20 ps before the slices' at SS, by one delay buffer fewer ahead of
+their tree and the slice pins padded to the far slice. Hold buffers fell
+from 1,399 to 758 and the shift list from 159 ends to 6, and flat timing
+passed (hold +9.3 ps at FF), but the spread of ``wt2`` and ``wt6`` at FF
+rose to 41.2 and 41.0 ps, over the limit: their latest member is a slice
+reset register of the top's (``slice_reset_n[2]``) on a late branch of the
+tree. It was not taken. Balancing the tree at both corners, with shorter
+wire-bound hops or a tree that taps the slices' trunk, stays for a later
+pass.
 
 Release runs
 ------------
