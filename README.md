@@ -74,9 +74,9 @@ Closed:
   its reason, one row each in
   [runs/survivors_slice.rst](runs/survivors_slice.rst) and
   [runs/survivors_top.rst](runs/survivors_top.rst). Draw 1 in the release
-  runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 19 of
-  20 (release 1.1; the release 1.2 runs give slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20). The proofs use the
-  open prover, for reasons that the survivor records give.
+  1.2 runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and
+  20 of 20 (19 of 20 in release 1.1). The proofs use the open prover, for
+  reasons that the survivor records give.
 - Slice: laid out to GDS, **SIGNOFF PASS** (slice-7, the same layout as
   slice-6).
 - Top: floorplan, placement, designed clock trunk, forwarded clocks built
@@ -109,8 +109,9 @@ Closed:
   and FF, netlist, SPEF per corner and SDC per mode. The SDC names each port
   budget's reference register, and `make views` reads each SDC alone on the
   views' netlist and parasitics and compares every port group's worst setup
-  and hold slack with the project's constraints (0.00 ps apart on top-14 and slice-7, within 1 ps
-  required); it fails on the SDC that release 1.0 wrote.
+  and hold slack with the project's constraints (0.00 ps apart on top-14
+  and slice-7, within 1 ps required); it fails on the SDC that release 1.0
+  wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
   19 minutes (a clean-clone run of commit `b4d25ea` with an empty HOME,
@@ -122,9 +123,8 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   the slice's GDS, so the slice's 2004 supply vias onto the SRAMs' M4 pins
   read as stand-alone M4 there (1319 markers in top-14's windows). Listed
   as a `tool:` row and tried again at this release with sign-off 1.6d; the
-  own check `make
-  check-sram-pins` stands in and finds every such shape inside a pin of its
-  own net.
+  own check `make check-sram-pins` stands in and finds every such shape
+  inside a pin of its own net.
 - Global routing leaves 12 tracks over the adjusted capacity in the slice (2
   after the repairs at global route) and 1 in the top (at another edge than
   in release 1.1), all on edges with free tracks; detailed routing ends with
