@@ -33,7 +33,7 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(SLICE_FLOW_DIR)/keepouts.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/pdn_done.tcl
 
 # ROUTING LAYERS
 # Signals stay on M1 to M6, and the M6 tracks kept free by keepouts.tcl are the top's.

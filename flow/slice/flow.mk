@@ -32,7 +32,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makef
 # STAGE INPUTS
 SLICE_INPUTS_floorplan = $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_DIR)/config.mk \
   $(wildcard $(SLICE_COMMON_DIR)/*.tcl) \
-  $(addprefix $(SLICE_FLOW_DIR)/,outline.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl keepouts.tcl)
+  $(addprefix $(SLICE_FLOW_DIR)/,outline.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl pdn_done.tcl keepouts.tcl)
 SLICE_INPUTS_place = $(SLICE_STAMPS)/floorplan.inputs \
   $(addprefix $(SLICE_FLOW_DIR)/,scan_stitch.tcl guides.tcl guides_done.tcl report.tcl)
 SLICE_INPUTS_cts = $(SLICE_STAMPS)/place.inputs $(wildcard $(SLICE_FLOW_DIR)/cts_*.tcl)
