@@ -28,6 +28,7 @@ CHECK_SRAM_MODELS := views/sram/fakeram7_128x64.sv views/sram/fakeram7_256x32.sv
 CHECK_SLICE_DEF ?= build/slice/final.def
 CHECK_SLICE_SPEF ?= build/slice/results/asap7/wdec_slice/base/6_final.spef
 CHECK_SLICE_LEF ?= build/slice/views/wdec_slice.lef
+CHECK_SLICE_GDS ?= build/slice/final.gds
 CHECK_TOP_DEF ?= build/top/final.def
 CHECK_TOP_SPEF ?= build/top/results/asap7/wdec_top/base/6_final.spef
 CHECK_PLL_LEF := views/pll/npu_pll.lef
@@ -46,7 +47,7 @@ define def_netlist
 	  { tail -n 5 $(3).log; exit 1; }
 endef
 
-.PHONY: check-sram-pins check-fourstate check-scan check-scan-slice check-scan-top check-vt check-utilization
+.PHONY: check-sram-pins check-metal-only check-m4-deck check-m4-deck-pins check-fourstate check-scan check-scan-slice check-scan-top check-vt check-utilization
 .PHONY: check-clocks check-clocks-slice check-clocks-top check-netlist-slice check-netlist-top
 
 # FOUR-STATE SIMULATION OF THE RTL
@@ -84,6 +85,34 @@ check-scan-top: check-netlist-slice check-netlist-top
 # merges it into the pin.
 check-sram-pins:
 	$(CHECK_PYTHON) scripts/check_sram_pins.py --def $(CHECK_SLICE_DEF) --lef $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)
+
+# METAL-ONLY CHANGE OF THE SLICE
+# The slice's layout is compared with an older one, given as
+# METAL_ONLY_OLD=path/to/old.def. It may differ only by supply shapes on M4
+# added inside the SRAMs' pins of their own net.
+check-metal-only:
+	@test -n "$(METAL_ONLY_OLD)" || { echo "$@: give the older layout, as METAL_ONLY_OLD=path/to/old.def"; exit 1; }
+	$(call check_inputs,$(METAL_ONLY_OLD) $(CHECK_SLICE_DEF))
+	$(CHECK_PYTHON) scripts/check_metal_only.py --old $(METAL_ONLY_OLD) --new $(CHECK_SLICE_DEF) \
+	  --lef $(CHECK_KIT_LEFS) $(CHECK_SRAM_LEFS)
+
+# M4 AND V4 RULES OVER THE SRAMS
+# The kit's deck runs on the slice's M4, V4 and M5. With the SRAMs empty, as
+# the top's GDS holds them, no M4.W.3 marker and no M4 or V4 marker over an
+# SRAM may stand. With their LEF pins drawn in, as the slice's own sign-off
+# draws them, the pins' own markers are left to an older layout given as
+# M4_DECK_BASELINE=path/to/old.gds.
+check-m4-deck:
+	$(call check_inputs,$(CHECK_SLICE_GDS) $(CHECK_SLICE_DEF))
+	$(CHECK_PYTHON) scripts/check_m4_deck.py --gds $(CHECK_SLICE_GDS) --def $(CHECK_SLICE_DEF) \
+	  --lef $(CHECK_SRAM_LEFS) --work $(CHECK_BUILD)/m4_deck/empty
+
+check-m4-deck-pins:
+	@test -n "$(M4_DECK_BASELINE)" || { echo "$@: give the older layout, as M4_DECK_BASELINE=path/to/old.gds"; exit 1; }
+	$(call check_inputs,$(CHECK_SLICE_GDS) $(CHECK_SLICE_DEF) $(M4_DECK_BASELINE))
+	$(CHECK_PYTHON) scripts/check_m4_deck.py --gds $(CHECK_SLICE_GDS) --def $(CHECK_SLICE_DEF) \
+	  --lef $(CHECK_SRAM_LEFS) --pin-lef $(CHECK_SRAM_LEFS) --baseline $(M4_DECK_BASELINE) \
+	  --work $(CHECK_BUILD)/m4_deck/pins
 
 # THRESHOLD VOLTAGES
 check-vt:
