@@ -107,8 +107,9 @@ early-synth: synth-slice synth-top
 # SIGN-OFF
 # The slice is signed off while the top is laid out on its views, and the
 # top's run follows, since it needs the slice's verdict on the same GDS. The
-# own checks, the top's drop with the slices' current at their stacks, and
-# the hand-off views come last. Both whole runs go to their default folders
+# own checks, the top's timing with the router's crosstalk terms, the top's
+# drop with the slices' current at their stacks, and the hand-off views come
+# last. Both whole runs go to their default folders
 # and write their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: validate
@@ -123,6 +124,7 @@ signoff: validate
 	wait $$slice; status=$$?; tail -n 3 build/signoff/wdec_slice.log; exit $$status
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_TOP_THREADS) --record
 	$(MAKE) own-checks
+	$(MAKE) -j 2 top-coupling
 	$(MAKE) check-ir-spread
 	$(MAKE) check-ir-spread-damaged
 	$(MAKE) views
@@ -144,6 +146,7 @@ own-checks:
 	$(MAKE) check-flat
 	$(MAKE) check-pll
 	$(MAKE) check-sram-pins
+	$(MAKE) check-m4-deck
 	$(MAKE) check-size
 	$(MAKE) top-check-floorplan-routed
 

@@ -153,3 +153,36 @@ top-buffer-census: $(TOP_STAMPS)/route.done
 	  CENSUS_GLOBAL=$(TOP_CENSUS)/global_route.names CENSUS_OUT=$(TOP_CENSUS)/census.txt \
 	  $(PNR) -no_init -no_splash -exit $(TOP_PROJECT)/scripts/buffer_census.tcl > $(TOP_CENSUS)/census.log 2>&1
 	cat $(TOP_CENSUS)/census.txt
+
+# COUPLING
+# Every endpoint's slack on the routed top, plain and with the router's
+# crosstalk terms, one session a mode and corner: setup at the slow corner,
+# hold at the fast one. Two sessions at a time fit in 8 threads (make -j 2).
+TOP_COUPLING ?= $(TOP_WORK)/coupling
+TOP_COUPLING_DB ?= $(TOP_RESULTS)/5_route.odb
+TOP_COUPLING_SPEF_DIR ?= $(TOP_WORK)/objects/asap7/wdec_top/base
+TOP_COUPLING_LOGS = $(TOP_COUPLING)/logs/asap7/wdec_top/base
+TOP_COUPLING_THREADS := 4
+TOP_COUPLING_RUNS := func_slow func_fast shift_slow shift_fast
+
+top_coupling_mode = $(word 1,$(subst _, ,$(1)))
+top_coupling_corner = $(word 2,$(subst _, ,$(1)))
+top_coupling_check = $(if $(filter slow,$(call top_coupling_corner,$(1))),setup,hold)
+top_coupling_inputs = $(TOP_COUPLING_DB) $(TOP_COUPLING_SPEF_DIR)/5_route_$(call top_coupling_corner,$(1)).spef \
+  $(TOP_PROJECT)/constraints/top/$(call top_coupling_mode,$(1)).sdc
+
+.PHONY: top-coupling $(addprefix top-coupling-,$(TOP_COUPLING_RUNS))
+top-coupling: $(addprefix top-coupling-,$(TOP_COUPLING_RUNS))
+	python3 $(TOP_PROJECT)/scripts/coupling_summary.py --out $(TOP_COUPLING)/summary.txt $(TOP_COUPLING) \
+	  $(foreach run,$(TOP_COUPLING_RUNS),$(run)_$(call top_coupling_check,$(run)))
+
+$(addprefix top-coupling-,$(TOP_COUPLING_RUNS)): top-coupling-%:
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@for file in $(call top_coupling_inputs,$*); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+	$(TOP_ORFS) run WORK_HOME=$(TOP_COUPLING) NUM_CORES=$(TOP_COUPLING_THREADS) \
+	  RUN_SCRIPT=$(TOOLS_DIR)/coupling_timing.tcl RUN_LOG_NAME_STEM=coupling_$* \
+	  COUPLING_MODE=$(call top_coupling_mode,$*) COUPLING_CORNER=$(call top_coupling_corner,$*) \
+	  COUPLING_DB='$(word 1,$(call top_coupling_inputs,$*))' COUPLING_SPEF='$(word 2,$(call top_coupling_inputs,$*))' \
+	  COUPLING_SDC='$(word 3,$(call top_coupling_inputs,$*))' COUPLING_OUT=$(TOP_COUPLING) \
+	  > /dev/null || { tail -n 20 $(TOP_COUPLING_LOGS)/coupling_$*.log; exit 1; }
+	@grep "^coupling:" $(TOP_COUPLING_LOGS)/coupling_$*.log
