@@ -151,4 +151,17 @@ if {$apart > 0 || [dict size $bare] != [dict size $plain]} {
   fail "the aim without crosstalk terms moves $apart of [dict size $plain] endpoints off the plain slack"
 }
 puts "coupling: the aim without crosstalk terms gives the plain slack at all [dict size $plain] endpoints"
+
+# BOUND FROM THE EXTRACTION
+# Without the aim, the extracted couplings are taken to ground twice over for
+# setup, as for neighbours that switch against the net, and left out for
+# hold, as for neighbours that switch with it.
+set_signoff_aim -off
+set factor [dict get {slow 2 fast 0} $corner]
+read_spef -coupling_reduction_factor $factor $::env(COUPLING_SPEF)
+set bound [endpoint_slacks $check]
+if {[dict size $bound] != [dict size $plain]} {
+  fail "the bound reading times [dict size $bound] endpoints, the plain one [dict size $plain]"
+}
+write_reading bound $bound
 puts [format "coupling: done, %s in %.1f s" $run_name [expr {([clock milliseconds] - $session_start) / 1000.0}]]
