@@ -7,7 +7,7 @@ import sys
 
 GROUPS = ["weight_bus", "link", "partial_sum", "reset", "scan", "stream", "apb", "other"]
 COLUMNS = ["endpoint", "startpoint", "group", "slack_ps"]
-READINGS = ["plain", "coupling"]
+AGAINST = ["coupling", "bound"]
 CHECKS = {"slow": "setup", "fast": "hold"}
 WORST_COUNT = 5
 
@@ -86,7 +86,7 @@ def number(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-def table(run, plain, coupling):
+def table(run, plain, coupling, against="coupling"):
     rows, changed = compare(plain, coupling)
     total = {"endpoints": sum(row["endpoints"] for row in rows.values())}
     for key, pick in (("plain", min), ("coupling", min), ("drop", max)):
@@ -94,15 +94,15 @@ def table(run, plain, coupling):
         total[key] = pick(values) if values else None
     total["negative"] = sum(row["negative"] for row in rows.values())
     lines = [f"{title(run)}: slack in ps",
-             f"  {'group':<12}{'endpoints':>10}{'worst plain':>13}{'worst coupling':>16}{'largest drop':>14}"
+             f"  {'group':<12}{'endpoints':>10}{'worst plain':>13}{'worst ' + against:>16}{'largest drop':>14}"
              f"{'new negative':>14}"]
     for group, row in list(rows.items()) + [("total", total)]:
         lines.append(f"  {group:<12}{row['endpoints']:>10}{number(row['plain']):>13}{number(row['coupling']):>16}"
                      f"{number(row['drop']):>14}{row['negative']:>14}")
     only = len(plain.keys() ^ coupling.keys())
-    lines.append(f"  endpoints in one reading only: {only}; endpoints whose worst path changes group with coupling: "
+    lines.append(f"  endpoints in one reading only: {only}; endpoints whose worst path changes group with {against}: "
                  f"{changed}")
-    for reading, endpoints in zip(READINGS, (plain, coupling)):
+    for reading, endpoints in zip(("plain", against), (plain, coupling)):
         lines.append(f"  worst {WORST_COUNT} {reading}:")
         worst = sorted(endpoints.items(), key=lambda item: (item[1][2], item[0]))[:WORST_COUNT]
         for endpoint, (startpoint, group, slack) in worst:
@@ -116,14 +116,17 @@ def main():
     parser.add_argument("folder", help="folder of RUN_plain.tsv and RUN_coupling.tsv")
     parser.add_argument("runs", nargs="+", metavar="RUN", help="mode_corner_check, for example func_slow_setup")
     parser.add_argument("--out", help="also write the summary to this file")
+    parser.add_argument("--against", choices=AGAINST, default="coupling",
+                        help="the reading compared with the plain one: the router's crosstalk terms, or the "
+                             "extraction's couplings doubled for setup and dropped for hold")
     arguments = parser.parse_args()
 
     tables = []
     try:
         for run in arguments.runs:
             plain, coupling = (read_reading(os.path.join(arguments.folder, f"{run}_{reading}.tsv"))
-                               for reading in READINGS)
-            count, text = table(run, plain, coupling)
+                               for reading in ("plain", arguments.against))
+            count, text = table(run, plain, coupling, arguments.against)
             if count == 0:
                 raise InputError(f"{run}: no endpoint in any group")
             tables.append(text)

@@ -155,8 +155,9 @@ top-buffer-census: $(TOP_STAMPS)/route.done
 	cat $(TOP_CENSUS)/census.txt
 
 # COUPLING
-# Every endpoint's slack on the routed top, plain and with the router's
-# crosstalk terms, one session a mode and corner: setup at the slow corner,
+# Every endpoint's slack on the routed top, plain, with the router's
+# crosstalk terms, and with the extraction's couplings doubled for setup and
+# dropped for hold, one session a mode and corner: setup at the slow corner,
 # hold at the fast one. Two sessions at a time fit in 8 threads (make -j 2).
 TOP_COUPLING ?= $(TOP_WORK)/coupling
 TOP_COUPLING_DB ?= $(TOP_RESULTS)/5_route.odb
@@ -175,6 +176,8 @@ top_coupling_inputs = $(TOP_COUPLING_DB) $(TOP_COUPLING_SPEF_DIR)/5_route_$(call
 top-coupling: $(addprefix top-coupling-,$(TOP_COUPLING_RUNS))
 	python3 $(TOP_PROJECT)/scripts/coupling_summary.py --out $(TOP_COUPLING)/summary.txt $(TOP_COUPLING) \
 	  $(foreach run,$(TOP_COUPLING_RUNS),$(run)_$(call top_coupling_check,$(run)))
+	python3 $(TOP_PROJECT)/scripts/coupling_summary.py --out $(TOP_COUPLING)/summary_bound.txt --against bound \
+	  $(TOP_COUPLING) $(foreach run,$(TOP_COUPLING_RUNS),$(run)_$(call top_coupling_check,$(run)))
 
 $(addprefix top-coupling-,$(TOP_COUPLING_RUNS)): top-coupling-%:
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }

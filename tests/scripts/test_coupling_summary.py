@@ -89,3 +89,20 @@ def test_broken_set_fails_as_a_whole():
     result = summarize("broken", "func_slow_setup", "func_fast_hold", "shift_slow_setup", "shift_fast_hold")
     assert result.returncode == 1
     assert "slack in ps" not in result.stdout
+
+
+def test_bound_reading_gives_its_table():
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "good"), "func_slow_setup", "--against", "bound"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    setup = tables(result.stdout)["func_slow_setup"]
+    assert setup["link"] == (1, "116.9", "-24.1", "141.0", 1)
+    assert setup["total"] == (6, "24.2", "-24.1", "141.0", 1)
+    assert "worst bound" in result.stdout
+
+
+def test_missing_bound_reading_fails():
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "good"), "func_fast_hold", "--against", "bound"],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "func_fast_hold_bound.tsv" in result.stdout
