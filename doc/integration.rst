@@ -625,6 +625,37 @@ The views have these known limits:
 - Paths through the SRAMs are estimates, since the SRAMs have typical timing
   views only.
 
+Coupling
+--------
+
+The sign-off times both levels on OpenRCX's extraction with every coupling
+capacitance taken to ground once, and no switching neighbour moves an edge.
+The top's flow runs without the router's noise cures. The top's nets that
+run over the slices were therefore timed again on top-15 (run record
+*Release 1.3 pass*, ``make top-coupling``), against a plain worst setup
+slack of +24.2 ps at SS and hold slack of +10.5 ps at FF on the flow's
+extraction:
+
+- With the extraction's couplings doubled for setup, three link bits into
+  slices 3 and 7 miss by up to 24.1 ps (``u_slice_3/lnk_data[23]``), and
+  every other endpoint meets. These links run 440 to 480 um from their edge
+  stations over the slices, beside the other bits of their bus. With the
+  couplings left out for hold, the worst hold slack is +4.8 ps in func and
+  +2.7 ps in shift. The weight buses, the partial-sum crossing, the resets
+  and the scan trunks meet both readings.
+- With the router's own crosstalk terms, the top fails in every group
+  (setup -344.4 ps, hold -109.8 ps in func). These terms put delay on nets
+  that the extraction gives no coupling, and no second tool confirms them.
+  Release 1.1's top, with the cures on, fails them too (-215.4 ps and
+  -72.6 ps).
+
+The integrator should time the links into slices 3 and 7 with the chip's
+crosstalk analysis, or keep their neighbouring routes quiet. Spacing the
+link nets at twice the pitch met the doubled-coupling reading on a trial,
+at the cost of global-route overflow (run record *Release 1.3 pass*,
+trials N3 and N4). Coupling between the top's wires and the slices' own
+wires below them is in neither level's extraction.
+
 What stays open
 ---------------
 

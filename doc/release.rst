@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the weight-stream decoder as ``make signoff`` built and judged
+it in a clean clone of commit ``daec042``: slice-8 and top-15 (see the run
+record *Release 1.3 pass*). Later commits change only documents, records
+and the figures file. Both levels say **SIGNOFF PASS**.
+
+Release 1.3 changes the slice's metal on M4 and nothing else: not the
+function, the cells, their places or the signal routing. The RTL, the
+constraints, the testbenches and the top's flow are those of release 1.2,
+and top-15's DEF is top-14's. Releases 1.2 (``b4d25ea``), 1.1 (``87f02aa``)
+and 1.0 (``9a094d7``) still build.
+
+What changed:
+
+- The slice's grid stage draws an M4 bar of its own, 0.504 um along the pin
+  and as tall as it, at each of the 2004 vias from an M5 strap onto an
+  SRAM's supply pin. The vias' enclosures, 0.216 um long, were legal only
+  inside the SRAMs' pins, which a level that takes the SRAMs as empty boxes
+  does not draw, and the top's drc read them as M4.W.3. The row that listed
+  this as a fault of the sign-off was wrong and is gone.
+- ``make check-metal-only`` shows that slice-8 differs from slice-7 only by
+  these bars, and ``make check-m4-deck`` runs the kit's deck on the slice's
+  M4, V4 and M5 with the SRAMs empty (in the own checks). Each fails on its
+  damaged cases.
+- ``make top-coupling`` times the routed top with the router's crosstalk
+  terms and with the extraction's couplings doubled for setup and dropped
+  for hold, by net group. It runs in ``make signoff``.
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (slice-7, top-14)
+     - release 1.3 (slice-8, top-15)
+   * - slice verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - top verdict
+     - SIGNOFF OPEN, M4.W.3 ``tool:`` row
+     - SIGNOFF PASS, 30 checks
+   * - M4.W.3 markers in the top's windows (release run)
+     - 1319 in 336 windows
+     - 0 in 336 windows
+   * - M4.W.3 markers, draws ``--seed`` 2 and 3
+     - not run
+     - 0 and 0, PASS in both (336 windows each)
+   * - M4 and V4 markers over the SRAMs, slice GDS with the SRAMs empty (own)
+     - 2 (in the via's cell, for all 2004 placements)
+     - 0
+   * - slice setup / hold (sign-off)
+     - +5.719 / +12.1 ps
+     - +5.708 / +12.1 ps
+   * - slice power (sign-off)
+     - 53.7708 mW
+     - 53.771 mW
+   * - slice drop (sign-off)
+     - 0.38%
+     - 0.38%
+   * - top setup / hold (sign-off)
+     - +27.7 / +8.4 ps
+     - +27.7 / +8.4 ps
+   * - top power (sign-off)
+     - 451.607 mW
+     - 451.609 mW
+   * - top drop VDD / VSS / VDD_PLL (sign-off)
+     - 1.15% / 1.80% / 0.43%
+     - 1.15% / 1.80% / 0.43%
+   * - flat setup at SS / hold at FF, func; hold at FF, shift (own)
+     - +0.9 / +10.5; +10.5 ps
+     - +0.9 / +10.5; +10.5 ps
+   * - insertion at SS, flat (own)
+     - 639.4 ps
+     - 639.4 ps
+   * - drop with the slices' current at their stacks, VDD / VSS (own)
+     - 1.78% / 1.68%
+     - 1.78% / 1.68%
+   * - cells, top / design
+     - 33,853 / 326,189
+     - 33,853 / 326,189
+
+Coupling
+~~~~~~~~
+
+The sign-off counts coupling as grounded load only. On top-15, with the
+extraction's couplings doubled, three link bits into slices 3 and 7 miss
+setup by up to 24.1 ps, and every other endpoint meets; with them left out,
+hold keeps +4.8 ps in func and +2.7 ps in shift. Under the router's own
+crosstalk terms the top fails in every group (-344.4 ps setup, -109.8 ps
+hold in func), and so did release 1.1's top with the cures on. Restoring the
+cures on the links alone made the links worse, and restoring them everywhere
+met the doubled couplings at 10,009 more cells, over the design's cell bound.
+Spacing the links met them at the cost of global-route overflow. The cures
+stay off, and the links' exposure is open (integration notes, section
+*Coupling*).
+
+Open
+~~~~
+
+Each stands in ``signoff/pending`` or in the README with its figure:
+
+- Global-route overflow before detailed routing: 12 tracks in the slice (2
+  after the repairs at global route) and 1 in the top, all on edges with
+  free tracks.
+- The links into slices 3 and 7 miss setup by up to 24.1 ps with the
+  extraction's couplings doubled; the sign-off does not count crosstalk.
+- The top's cells are 5,853 over the 28,000 first planned, and the edge
+  stations stand at the west end, not at the slice pins.
+- The top's register tree is wire-bound where the slices' trees are
+  cell-bound, which leaves the slices' registers up to 28 ps early at FF.
+- Mutant survivors that no test catches, each with its reason in the
+  survivor records.
+
 Release 1.2
 -----------
 

@@ -390,3 +390,35 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Release 1.2 pass*
+   * - top trials N1 to N4
+     - top
+     - detailed route, noise cures and link spacing one at a time (table
+       in the record)
+     - +12.2 to +16.7
+     - 0
+     - +6.1 to +10.6
+     - 1 to 142 tracks
+     - 0
+     - 163,109
+     - *Release 1.3 pass*
+   * - slice-8 route
+     - slice
+     - slice-7 with an M4 bar at each SRAM supply via (metal only), whole
+       sign-off (PASS)
+     - +0.9
+     - 0
+     - +12.5
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.3 pass*
+   * - top-15 route
+     - top
+     - top-14's DEF with slice-8's GDS, whole sign-off (PASS)
+     - +24.2
+     - 0
+     - +10.5
+     - 1 track over the adjusted capacity
+     - 0
+     - 163,109
+     - *Release 1.3 pass*

@@ -112,6 +112,10 @@ slices taken out) fails as it must on top-12: with 9 of the 18 VDD M8 straps ove
 DRC at the top, rule M4.W.3
 ---------------------------
 
+Release 1.3 answers this in the design: the slice draws an M4 bar of its own
+at each of these vias, and the row is gone (run record *Release 1.3 pass*).
+The text below stands as it was written.
+
 The 1319 markers of top-11 are pairs of upright edges 0.096 um long and
 0.216 um apart, on M4, all over the slices' SRAMs: the first, at (100.18,
 183.98) and (100.39, 183.98) in ``u_slice_4``, is 98.02 um into the slice,

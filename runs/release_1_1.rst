@@ -166,6 +166,10 @@ figures after come from the records' runs, draw 1's from the release runs.
 Rule M4.W.3 at the top, tried again
 -----------------------------------
 
+Release 1.3 answers this in the design: the slice draws an M4 bar of its own
+at each of these vias, and the row is gone (run record *Release 1.3 pass*).
+The text below stands as it was written.
+
 The sign-off command is the same version as at release 1.0. Besides the
 release run, we filled the SRAM cells of top-12's GDS with the M4 pin shapes
 of the kit's SRAM abstracts, as the sign-off draws them at the slice's level,

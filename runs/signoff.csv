@@ -11,8 +11,8 @@ wdec_slice,exceptions,5
 wdec_slice,hold_slack_ns,0.012123
 wdec_slice,max_delays_ns,0.44
 wdec_slice,period_ns,0.82
-wdec_slice,power_mw,53.7708
-wdec_slice,setup_slack_ns,0.005719
+wdec_slice,power_mw,53.771
+wdec_slice,setup_slack_ns,0.005708
 wdec_slice,synth_cells,29429
 wdec_slice,timed_endpoints,40215
 wdec_slice,wire_length_um,274568
@@ -27,7 +27,7 @@ wdec_top,exceptions,30
 wdec_top,hold_slack_ns,0.008427
 wdec_top,max_delays_ns,1
 wdec_top,period_ns,5
-wdec_top,power_mw,451.607
+wdec_top,power_mw,451.609
 wdec_top,setup_slack_ns,0.027714
 wdec_top,synth_cells,24605
 wdec_top,timed_endpoints,43754

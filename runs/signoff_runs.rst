@@ -6,6 +6,112 @@ verdict line (times left out), the verdict, and the main figures. The full
 reports stay in the build folder. ``signoff.csv`` holds the main figures of
 both runs as ``signoff run --record`` wrote them.
 
+Slice, run slice-8
+------------------
+
+``signoff run signoff/wdec_slice.toml -j 4 --record``, by ``make signoff`` in
+a clean clone of commit ``daec042`` with the locked limits beside it, on the
+routed slice-8 (slice-7 with an M4 bar at each SRAM supply via)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures: setup slack +5.708 ps (func, SS; slice-7 +5.719), hold slack
++12.1 ps (FF), utilization 59.96%, power 53.771 mW (the SRAMs' share an
+estimate), static IR 0.378% (2.649 mV) fed at the top's via-stack positions,
+an estimate since the SRAMs have typical-only timing views. Mutants: 28 of
+30 caught and 19 of 20 in control logic.
+
+Top, run top-15
+---------------
+
+``signoff run signoff/wdec_top.toml -j 9 --record``, by ``make signoff`` in
+the same clone, on the routed top-15 (top-14's DEF) with slice-8 as its
+macro::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Figures: setup slack +27.7 ps (SS), hold slack +8.4 ps (FF), drop 1.146% on
+VDD (at ``u_slice_6``), 1.800% on VSS (at ``u_slice_5``) and 0.434% on
+VDD_PLL, power 451.609 mW on the workload at TT (432.3 mW of it in the slices
+and the PLL by their views), cell area 5,238.6 um2 of the top's own cells,
+33,853 cells placed, 43,754 timed endpoints, mutants 29 of 30 and 20 of 20
+in control logic. The drc check ran on 336 of the die's 1680 windows and
+set aside 151,929 markers in 16 rules that stock blocks break too; no
+M4.W.3 marker is left.
+
+Earlier runs
+------------
+
+The runs of releases 1.2, 1.1 and 1.0, and before, follow as recorded then.
+
 Slice, run slice-7
 ------------------
 
@@ -110,11 +216,6 @@ VDD_PLL, power 451.6 mW on the workload at TT (432.3 mW of it in the slices
 and the PLL by their views), cell area 5,238.6 um2 of the top's own cells,
 mutants 29 of 30 and 20 of 20 in control logic (1 more proved equivalent),
 16 figures written to ``signoff.csv``.
-
-Earlier runs
-------------
-
-The runs of releases 1.1 and 1.0, and before, follow as recorded then.
 
 Slice, run slice-6
 ~~~~~~~~~~~~~~~~~~

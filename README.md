@@ -11,26 +11,27 @@ and the clocking team's PLL. The design holds 48 SRAMs.
 
 ![routed top](runs/pictures/top_routed.png)
 
-The slice is **signed off**: `signoff run signoff/wdec_slice.toml` says
-SIGNOFF PASS on the routed slice-7 (both modes, SS, TT and FF). The top, laid
-out on those slices (run top-14), says SIGNOFF OPEN in its whole sign-off
-run: 29 checks pass, among them slack in both modes at every corner, ir,
-clocks, electrical, crossings, lvs, routing, equivalence, gate-level
-simulation, coverage, mutants and levels, and drc stands open only under the
-`tool:` row on rule M4.W.3, for which an own check stands in. The design as a
-whole is therefore **not signed off**: the top is SIGNOFF OPEN, not PASS.
+Both levels are **signed off**: `signoff run signoff/wdec_slice.toml` says
+SIGNOFF PASS on the routed slice-8 (29 checks, both modes, SS, TT and FF),
+and `signoff run signoff/wdec_top.toml` says SIGNOFF PASS on the top laid out
+on those slices, run top-15 (30 checks, among them slack in both modes at
+every corner, drc, ir, clocks, electrical, crossings, lvs, routing,
+equivalence, gate-level simulation, coverage, mutants and levels).
+`signoff/pending` holds only the project's own rows on global-route
+overflow.
 
-**Release 1.2** is this state (release note: [doc/release.rst](doc/release.rst)).
+**Release 1.3** is this state (release note: [doc/release.rst](doc/release.rst)).
 `make signoff` built and judged both levels in a clean clone of commit
-`b4d25ea`. Later commits change only documents, records and the pending
-list. The figures below come from those runs, slice-7 and top-14, recorded
+`daec042`. Later commits change only documents, records and the figures
+file. The figures below come from those runs, slice-8 and top-15, recorded
 in [runs/](runs/README.rst) and [runs/signoff.csv](runs/signoff.csv), and
-from the own checks on the same layouts. Release 1.2 recovers the top's
-repair buffers at their causes (55,812 to 33,853 cells of its own; see
-[runs/top_13_buffers.rst](runs/top_13_buffers.rst) and
-[runs/release_1_2.rst](runs/release_1_2.rst)) and changes no function.
-Releases 1.1 (commit `87f02aa`, runs slice-6 and top-13) and 1.0 (commit
-`9a094d7`, runs slice-5 and top-12) still build.
+from the own checks on the same layouts. Release 1.3 draws an M4 bar of the
+slice's own at each of its 2004 supply vias onto the SRAMs' pins, whose
+enclosures alone the top's drc had read as rule M4.W.3, and changes nothing
+else (metal only; see [runs/release_1_3.rst](runs/release_1_3.rst)). It
+also records the top's exposure to coupling. Releases 1.2 (commit
+`b4d25ea`, runs slice-7 and top-14), 1.1 (commit `87f02aa`, runs slice-6 and
+top-13) and 1.0 (commit `9a094d7`, runs slice-5 and top-12) still build.
 
 The RTL is frozen at commit `7da1f0d` (see the specification, section
 *RTL freeze*, for the die areas that the outline gives).
@@ -39,27 +40,27 @@ The RTL is frozen at commit `7da1f0d` (see the specification, section
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +5.7 ps (sign-off); top +27.7 ps (sign-off, slices by their views); flat across both levels +0.9 ps, inside a slice (own script) | slice-7, top-14 |
-| hold, every corner and mode | >= 0 | slice +12.1 ps (sign-off); top +8.4 ps (sign-off); flat at FF +10.5 ps in func and in shift, +32.4 ps at SS (own script) | slice-7, top-14 |
+| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +5.7 ps (sign-off); top +27.7 ps (sign-off, slices by their views); flat across both levels +0.9 ps, inside a slice (own script) | slice-8, top-15 |
+| hold, every corner and mode | >= 0 | slice +12.1 ps (sign-off); top +8.4 ps (sign-off); flat at FF +10.5 ps in func and in shift, +32.4 ps at SS (own script) | slice-8, top-15 |
 | weights per lane per cycle, uniform random indices | >= 7 | 7.482 (slice bench), 7.411 (top bench, lowest slice) | bench `+test=workload` |
 | latency, stream to weights at the top edge | <= 16 cycles | 15 | bench `+test=latency` |
-| partial sums, pin to pin | 180 ps | 113.8 ps at SS, 76.8 ps at FF, flat (own script) | top-14 |
-| insertion, PLL output to any core flop | <= 650 ps | 639.4 ps at SS, flat (own script) | top-14 |
-| port registers of one interface | within 5% of the period (41 ps) of their mean | 28.3 ps worst at SS (stream), 32.2 ps worst at FF (`wt2`), both held, flat (own script); slice (sign-off) port skew 22.3 ps | top-14, slice-7 |
-| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -11.9 / -11.6 ps, mac_clk_south +21.1 / +32.8 ps, mac_clk_north -9.1 / +13.7 ps at SS / FF, flat (own script) | top-14 |
-| slice utilization | 60% | 60.0% routed (own script; sign-off 59.96%) | slice-7 |
-| SLVT share | <= 35% of cells | slice 20.0%, top 10.0% (own script) | slice-7, top-14 |
-| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-7 |
-| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-14 |
-| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-14, slice-7 |
-| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-14 |
-| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-14 |
-| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-14 |
-| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-7, top-14 |
-| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-7, top-14 |
-| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,542 a slice and 33,853 top as placed, 326,189 with eight slices (3.2% over 316,000); 29,435 and 24,614 at synthesis (own script). Release 1.1 placed 55,812 top cells, 348,148 in all | slice-7, top-14 |
+| partial sums, pin to pin | 180 ps | 113.8 ps at SS, 76.8 ps at FF, flat (own script) | top-15 |
+| insertion, PLL output to any core flop | <= 650 ps | 639.4 ps at SS, flat (own script) | top-15 |
+| port registers of one interface | within 5% of the period (41 ps) of their mean | 28.3 ps worst at SS (stream), 32.2 ps worst at FF (`wt2`), both held, flat (own script); slice (sign-off) port skew 22.3 ps | top-15, slice-8 |
+| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -11.9 / -11.6 ps, mac_clk_south +21.1 / +32.8 ps, mac_clk_north -9.1 / +13.7 ps at SS / FF, flat (own script) | top-15 |
+| slice utilization | 60% | 60.0% routed (own script; sign-off 59.96%) | slice-8 |
+| SLVT share | <= 35% of cells | slice 20.0%, top 10.0% (own script) | slice-8, top-15 |
+| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-8 |
+| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-15 |
+| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-15, slice-8 |
+| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-15 |
+| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-15 |
+| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-15 |
+| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-8, top-15 |
+| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-8, top-15 |
+| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,542 a slice and 33,853 top as placed, 326,189 with eight slices (3.2% over 316,000); 29,435 and 24,614 at synthesis (own script). Release 1.1 placed 55,812 top cells, 348,148 in all | slice-8, top-15 |
 | SRAMs | 48 | 48 | |
-| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-7, top-14 |
+| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-8, top-15 |
 
 ## What is closed and what is open
 
@@ -74,16 +75,19 @@ Closed:
   its reason, one row each in
   [runs/survivors_slice.rst](runs/survivors_slice.rst) and
   [runs/survivors_top.rst](runs/survivors_top.rst). Draw 1 in the release
-  1.2 runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and
-  20 of 20 (19 of 20 in release 1.1). The proofs use the open prover, for
+  1.3 runs, as in release 1.2: slice 28 of 30 and 19 of 20 in control
+  logic, top 29 of 30 and 20 of 20 (19 of 20 in release 1.1). The proofs use the open prover, for
   reasons that the survivor records give.
-- Slice: laid out to GDS, **SIGNOFF PASS** (slice-7, the same layout as
-  slice-6).
+- Slice: laid out to GDS, **SIGNOFF PASS** (slice-8: slice-7's layout with
+  an M4 bar of its own at each SRAM supply via, shown to differ in that
+  metal alone by `make check-metal-only`).
 - Top: floorplan, placement, designed clock trunk, forwarded clocks built
   against their interfaces, routing with no router violation, a post-route
   repair that balances the top's registers with the slices' and repairs
-  setup, hold and shift hold, GDS, and a whole sign-off run (SIGNOFF OPEN,
-  only the M4.W.3 `tool:` row).
+  setup, hold and shift hold, GDS, and a whole sign-off run, **SIGNOFF
+  PASS** (top-15). Its drc read no marker outside the rules that stock
+  blocks break, in the release run's windows and in two more draws
+  (`--seed` 2 and 3).
 - The top's repair buffers, traced to their causes in
   [runs/top_13_buffers.rst](runs/top_13_buffers.rst): the router's noise
   cures, which no limit asks for, are off for the top; hold is repaired from
@@ -104,31 +108,38 @@ Closed:
   all 40 chains (4 and 36), four-state run, SLVT share, utilization, flat
   clock insertion, port spread and forwarded clocks, flat timing in both
   modes at SS and FF, the PLL's halo, rail and clock load, the SRAM supply
-  vias, and the cell count.
+  vias, the kit's deck on the slice's M4, V4 and M5 over the SRAMs (no
+  marker), and the cell count.
 - Hand-off views of both levels by `make views`: GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner and SDC per mode. The SDC names each port
   budget's reference register, and `make views` reads each SDC alone on the
   views' netlist and parasitics and compares every port group's worst setup
-  and hold slack with the project's constraints (0.00 ps apart on top-14
-  and slice-7, within 1 ps required); it fails on the SDC that release 1.0
+  and hold slack with the project's constraints (0.00 ps apart on top-15
+  and slice-8, within 1 ps required); it fails on the SDC that release 1.0
   wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
   19 minutes (a clean-clone run of commit `b4d25ea` with an empty HOME,
   beside the release run).
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
-- DRC at the top, rule M4.W.3: the sign-off draws the SRAMs' LEF pins into
-  the slice's own run but not into the top's, where the SRAMs sit empty in
-  the slice's GDS, so the slice's 2004 supply vias onto the SRAMs' M4 pins
-  read as stand-alone M4 there (1319 markers in top-14's windows). Listed
-  as a `tool:` row and tried again at this release with sign-off 1.6d; the
-  own check `make check-sram-pins` stands in and finds every such shape
-  inside a pin of its own net.
+Open (the overflow rows stand in [signoff/pending](signoff/pending) with
+their figures, the others here and in the records):
 - Global routing leaves 12 tracks over the adjusted capacity in the slice (2
   after the repairs at global route) and 1 in the top (at another edge than
   in release 1.1), all on edges with free tracks; detailed routing ends with
   no violation at both levels.
+- Coupling. The sign-off counts coupling capacitance as grounded load and
+  no crosstalk delay, and the top's flow runs without the router's noise
+  cures. With the extraction's couplings doubled, three link bits into
+  slices 3 and 7 miss setup by up to 24.1 ps (top-15, `make top-coupling`);
+  every other endpoint meets, and hold keeps +4.8 ps (func) and +2.7 ps
+  (shift) with the couplings left out. The router's own crosstalk terms fail
+  the top in every group (-344.4 ps setup, -109.8 ps hold), on delays that
+  the extraction does not bear out. Cures on the links alone made them
+  worse, cures everywhere cost 10,009 cells and break the cell bound, and
+  spaced links overflowed global routing (trials in
+  [runs/release_1_3.rst](runs/release_1_3.rst); integration notes, section
+  *Coupling*).
 - Mutant survivors that no short test reaches or that are argued to change
   no output without a finished proof, listed with their reasons in the
   survivor records (among them one control survivor of the top's `--seed 1`
@@ -145,9 +156,11 @@ Open (each stands in [signoff/pending](signoff/pending) with its figure):
   ports' buffers, placement's buffers on the long spine wires, the
   partial-sum repeaters and 1,399 hold buffers that the clock's skew at FF
   (the top's register tree is wire-bound, the slices' trees cell-bound) and
-  the stream budgets' derates ask for. The links' edge stations stand at the
-  west end of the spine, not at the slice pins as the specification plans;
-  fencing them there saved no cells (trial H).
+  the stream budgets' derates ask for. The top's register tree is
+  wire-bound where the slices' trees are cell-bound, which leaves the
+  slices' registers up to 28 ps early at FF. The links' edge stations stand
+  at the west end of the spine, not at the slice pins as the specification
+  plans; fencing them there saved no cells (trial H).
 
 ## Building and testing
 
@@ -168,7 +181,8 @@ to `build/ci/`; a clean clone of commit `b4d25ea` took 19 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
-(both with `--record`), and then the own checks, the top's drop with the
+(both with `--record`), and then the own checks, the top's coupling readings
+(`make top-coupling`, into `build/top/coupling/`), the top's drop with the
 slices' current at their stacks (`make check-ir-spread`, and its damaged-grid
 run, which must fail), the hand-off views with their constraint check
 (`make views`, into `build/views/`) and the check's damaged cases, which must
