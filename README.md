@@ -119,8 +119,8 @@ Closed:
   wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
-  19 minutes (a clean-clone run of commit `b4d25ea` with an empty HOME,
-  beside the release run).
+  14 minutes (a clean-clone run of commit `daec042` with an empty HOME,
+  beside the end of the release run).
 
 Open (the overflow rows stand in [signoff/pending](signoff/pending) with
 their figures, the others here and in the records):
@@ -177,7 +177,7 @@ placement, grid, routing and rebuilt checks on each final layout, equivalence
 of each final netlist with the RTL, the project's own checks (`make
 own-checks`), and the slice's hand-off constraint check with its damaged
 case (`make views-check-slice views-check-slice-damaged`). Each job runs at its own pinned thread count and writes its log
-to `build/ci/`; a clean clone of commit `b4d25ea` took 19 minutes.
+to `build/ci/`; a clean clone of commit `daec042` took 14 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
