@@ -13,11 +13,12 @@ proc fail {message} {
 }
 
 # LIBRARIES
-# The corner's list holds the slice and PLL views as well as the kit's cells.
+# The corner's list holds the views of the level's macros as well as the kit's
+# cells.
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-foreach macro {wdec_slice npu_pll} {
+foreach macro $::env(COUPLING_MACROS) {
   if {[llength [get_lib_cells -quiet */$macro]] == 0} {
     fail "no $corner view of $macro"
   }
@@ -46,20 +47,10 @@ read_sdc $sdc_name
 set_propagated_clock [all_clocks]
 
 # NET GROUPS
-# A path goes to the first group that its startpoint, endpoint or any pin on
-# it matches, in the order below. Patterns without a slash name ports only.
-# Resets start at a reset port or at a reset flop (the synchronizers, the
-# PLL reset and the per-block copies of the core reset), pass a slice's rst_n
-# or end at a flop's set or reset pin.
-set group_patterns {
-  partial_sum {psum_in* psum_out*}
-  scan        {scan_in* scan_out* scan_en u_slice_*/scan_*}
-  reset       {rst_n apb_presetn core_rst_n_out u_slice_*/rst_n *reset_sync.*/* *reset_n*/* *.pll_reset$*/* */SETN */RESETN}
-  weight_bus  {wt[0-7]_* u_slice_*/wt_*}
-  link        {u_slice_*/lnk_*}
-  stream      {s_axis_*}
-  apb         {apb_*}
-}
+# The level's file sets group_patterns. A path goes to the first group that
+# its startpoint, endpoint or any pin on it matches, in the file's order.
+# Patterns without a slash name ports only.
+source $::env(COUPLING_GROUPS)
 
 proc net_group {path_end} {
   set names [list [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
