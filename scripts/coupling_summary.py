@@ -5,7 +5,10 @@ import math
 import os
 import sys
 
-GROUPS = ["weight_bus", "link", "partial_sum", "reset", "scan", "stream", "apb", "other"]
+GROUPS = {
+    "top": ["weight_bus", "link", "partial_sum", "reset", "scan", "stream", "apb", "other"],
+    "slice": ["link", "weight_bus", "status", "reset", "scan", "sram", "other"],
+}
 COLUMNS = ["endpoint", "startpoint", "group", "slack_ps"]
 AGAINST = ["coupling", "bound"]
 CHECKS = {"slow": "setup", "fast": "hold"}
@@ -18,7 +21,7 @@ class InputError(Exception):
 
 # READINGS
 
-def read_reading(path):
+def read_reading(path, groups):
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -34,7 +37,7 @@ def read_reading(path):
         endpoint, startpoint, group, slack_text = fields
         if not endpoint:
             raise InputError(f"{path} line {number}: no endpoint")
-        if group not in GROUPS:
+        if group not in groups:
             raise InputError(f"{path} line {number}: unknown group {group!r}")
         try:
             slack = float(slack_text)
@@ -53,8 +56,8 @@ def read_reading(path):
 # are compared in one row even where the worst path starts elsewhere with
 # coupling. An endpoint of one reading alone takes that reading's group.
 
-def compare(plain, coupling):
-    rows = {group: {"endpoints": 0, "plain": None, "coupling": None, "drop": None, "negative": 0} for group in GROUPS}
+def compare(plain, coupling, groups):
+    rows = {group: {"endpoints": 0, "plain": None, "coupling": None, "drop": None, "negative": 0} for group in groups}
     changed = 0
     for endpoint in plain.keys() | coupling.keys():
         before = plain.get(endpoint)
@@ -86,8 +89,8 @@ def number(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-def table(run, plain, coupling, against="coupling"):
-    rows, changed = compare(plain, coupling)
+def table(run, plain, coupling, groups, against="coupling"):
+    rows, changed = compare(plain, coupling, groups)
     total = {"endpoints": sum(row["endpoints"] for row in rows.values())}
     for key, pick in (("plain", min), ("coupling", min), ("drop", max)):
         values = [row[key] for row in rows.values() if row[key] is not None]
@@ -119,14 +122,17 @@ def main():
     parser.add_argument("--against", choices=AGAINST, default="coupling",
                         help="the reading compared with the plain one: the router's crosstalk terms, or the "
                              "extraction's couplings doubled for setup and dropped for hold")
+    parser.add_argument("--level", choices=sorted(GROUPS), default="top",
+                        help="the level whose net groups the readings use, in the order of the table's rows")
     arguments = parser.parse_args()
 
+    groups = GROUPS[arguments.level]
     tables = []
     try:
         for run in arguments.runs:
-            plain, coupling = (read_reading(os.path.join(arguments.folder, f"{run}_{reading}.tsv"))
+            plain, coupling = (read_reading(os.path.join(arguments.folder, f"{run}_{reading}.tsv"), groups)
                                for reading in ("plain", arguments.against))
-            count, text = table(run, plain, coupling, arguments.against)
+            count, text = table(run, plain, coupling, groups, arguments.against)
             if count == 0:
                 raise InputError(f"{run}: no endpoint in any group")
             tables.append(text)

@@ -178,3 +178,44 @@ slice-access: $(SLICE_STAMPS)/views.done
 	  $(PNR) -no_init -no_splash -exit -threads $(SLICE_THREADS) $(SLICE_FLOW_DIR)/access.tcl > access.log 2>&1 || \
 	  { grep -m 3 "ERROR\|Error" access.log | cut -c 1-300; exit 1; }
 	@grep FLW-0840 $(SLICE_WORK)/access/access.log
+
+# COUPLING
+# Every endpoint's slack on the routed slice, read as the top's are, with the
+# slice's own constraints and net groups: plain, with the router's crosstalk
+# terms, and with the extraction's couplings doubled for setup and dropped
+# for hold. One session a mode and corner, setup at the slow corner and hold
+# at the fast one. Two sessions at a time fit in 8 threads (make -j 2).
+SLICE_COUPLING ?= $(SLICE_WORK)/coupling
+SLICE_COUPLING_DB ?= $(SLICE_RESULTS)/5_route.odb
+SLICE_COUPLING_SPEF_DIR ?= $(SLICE_WORK)/objects/asap7/wdec_slice/base
+SLICE_COUPLING_LOGS = $(SLICE_COUPLING)/logs/asap7/wdec_slice/base
+SLICE_COUPLING_THREADS := 4
+SLICE_COUPLING_RUNS := func_slow func_fast shift_slow shift_fast
+SLICE_COUPLING_GROUPS := $(SLICE_FLOW_DIR)/coupling_groups.tcl
+SLICE_COUPLING_MACROS := fakeram7_128x64 fakeram7_256x32
+
+slice_coupling_mode = $(word 1,$(subst _, ,$(1)))
+slice_coupling_corner = $(word 2,$(subst _, ,$(1)))
+slice_coupling_check = $(if $(filter slow,$(call slice_coupling_corner,$(1))),setup,hold)
+slice_coupling_inputs = $(SLICE_COUPLING_DB) $(SLICE_COUPLING_SPEF_DIR)/5_route_$(call slice_coupling_corner,$(1)).spef \
+  $(SLICE_PROJECT)/constraints/slice/$(call slice_coupling_mode,$(1)).sdc $(SLICE_COUPLING_GROUPS)
+slice_coupling_tables = $(foreach run,$(SLICE_COUPLING_RUNS),$(run)_$(call slice_coupling_check,$(run)))
+
+.PHONY: slice-coupling $(addprefix slice-coupling-,$(SLICE_COUPLING_RUNS))
+slice-coupling: $(addprefix slice-coupling-,$(SLICE_COUPLING_RUNS))
+	python3 $(SLICE_PROJECT)/scripts/coupling_summary.py --level slice --out $(SLICE_COUPLING)/summary.txt \
+	  $(SLICE_COUPLING) $(slice_coupling_tables)
+	python3 $(SLICE_PROJECT)/scripts/coupling_summary.py --level slice --out $(SLICE_COUPLING)/summary_bound.txt \
+	  --against bound $(SLICE_COUPLING) $(slice_coupling_tables)
+
+$(addprefix slice-coupling-,$(SLICE_COUPLING_RUNS)): slice-coupling-%:
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@for file in $(call slice_coupling_inputs,$*); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+	$(SLICE_ORFS) run WORK_HOME=$(SLICE_COUPLING) NUM_CORES=$(SLICE_COUPLING_THREADS) \
+	  RUN_SCRIPT=$(TOOLS_DIR)/coupling_timing.tcl RUN_LOG_NAME_STEM=coupling_$* \
+	  COUPLING_MODE=$(call slice_coupling_mode,$*) COUPLING_CORNER=$(call slice_coupling_corner,$*) \
+	  COUPLING_DB='$(word 1,$(call slice_coupling_inputs,$*))' COUPLING_SPEF='$(word 2,$(call slice_coupling_inputs,$*))' \
+	  COUPLING_SDC='$(word 3,$(call slice_coupling_inputs,$*))' COUPLING_OUT=$(SLICE_COUPLING) \
+	  COUPLING_GROUPS=$(SLICE_COUPLING_GROUPS) COUPLING_MACROS='$(SLICE_COUPLING_MACROS)' \
+	  > /dev/null || { tail -n 20 $(SLICE_COUPLING_LOGS)/coupling_$*.log; exit 1; }
+	@grep "^coupling:" $(SLICE_COUPLING_LOGS)/coupling_$*.log

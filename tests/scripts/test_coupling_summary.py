@@ -106,3 +106,34 @@ def test_missing_bound_reading_fails():
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "func_fast_hold_bound.tsv" in result.stdout
+
+
+def test_slice_groups_give_their_table():
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "slice"), "func_slow_setup", "--level", "slice",
+                             "--against", "bound"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    setup = tables(result.stdout)["func_slow_setup"]
+    assert list(setup) == ["link", "weight_bus", "status", "reset", "scan", "sram", "other", "total"]
+    assert setup["status"] == (1, "28.0", "3.5", "24.5", 0)
+    assert setup["sram"] == (1, "23.7", "-14.2", "37.9", 1)
+    assert setup["other"] == (2, "0.9", "-10.9", "17.3", 2)
+    assert setup["total"] == (8, "0.9", "-14.2", "37.9", 3)
+
+
+def test_slice_endpoint_keeps_its_plain_group():
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "slice"), "func_slow_setup", "--level", "slice"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    setup = tables(result.stdout)["func_slow_setup"]
+    assert setup["reset"] == (1, "187.7", "96.8", "90.9", 0)
+    assert "endpoints whose worst path changes group with coupling: 1" in result.stdout
+
+
+def test_groups_of_the_other_level_fail():
+    result = summarize("slice", "func_slow_setup")
+    assert result.returncode == 1
+    assert "func_slow_setup_plain.tsv line 4: unknown group 'status'" in result.stdout
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "good"), "func_slow_setup", "--level", "slice"],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "func_slow_setup_plain.tsv line 5: unknown group 'stream'" in result.stdout
