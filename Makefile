@@ -107,10 +107,10 @@ early-synth: synth-slice synth-top
 # SIGN-OFF
 # The slice is signed off while the top is laid out on its views, and the
 # top's run follows, since it needs the slice's verdict on the same GDS. The
-# own checks, the top's timing with the router's crosstalk terms, the top's
-# drop with the slices' current at their stacks, and the hand-off views come
-# last. Both whole runs go to their default folders
-# and write their figures to runs/signoff.csv.
+# own checks, both levels' coupling readings (the top's also with the slices'
+# wires beside its own), the top's drop with the slices' current at their
+# stacks, and the hand-off views come last. Both whole runs
+# go to their default folders and write their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff: validate
 	$(MAKE) synth-slice
@@ -124,7 +124,9 @@ signoff: validate
 	wait $$slice; status=$$?; tail -n 3 build/signoff/wdec_slice.log; exit $$status
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_TOP_THREADS) --record
 	$(MAKE) own-checks
+	$(MAKE) -j 2 slice-coupling
 	$(MAKE) -j 2 top-coupling
+	$(MAKE) top-slice-coupling
 	$(MAKE) check-ir-spread
 	$(MAKE) check-ir-spread-damaged
 	$(MAKE) views
@@ -149,6 +151,7 @@ own-checks:
 	$(MAKE) check-m4-deck
 	$(MAKE) check-size
 	$(MAKE) top-check-floorplan-routed
+	$(MAKE) top-check-link-hops-routed
 
 # CONTINUOUS INTEGRATION
 # Both levels are laid out through detailed routing, and the netlist of each
@@ -194,6 +197,8 @@ ci-slice-checks:
 ci-top-checks:
 	$(MAKE) early-top
 	$(MAKE) top-check-floorplan
+	$(MAKE) top-check-link-hops
+	$(MAKE) top-check-link-hops-damaged
 	$(MAKE) gate-top
 	@pass=1; \
 	$(MAKE) layout-checks-top > build/ci/layout_checks_top.log 2>&1 & layout=$$!; \

@@ -24,10 +24,13 @@ proc pins {block} {
 
 # ROUTED PARASITICS
 # Read from the route reports' extraction. Extracting here would drop the
-# router's patches from the database that is written at the end.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
-}
+# router's patches from the database that is written at the end. The
+# sign-off's timing takes coupling capacitance to ground once. Here it counts
+# twice at SS, as for neighbours that switch against the net, and not at all
+# at FF, as for neighbours that switch with it, so that the repair leaves
+# room for crosstalk on both checks.
+read_spef -corner slow -coupling_reduction_factor 2 $::env(OBJECTS_DIR)/5_route_slow.spef
+read_spef -corner fast -coupling_reduction_factor 0 $::env(OBJECTS_DIR)/5_route_fast.spef
 set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 860 [format "Routed setup slack %.1f ps before the repair." $slack]
 
@@ -40,9 +43,11 @@ set places_before [places $block]
 set pins_before [pins $block]
 
 # REPAIR
+# The repaired nets lose some picoseconds when they are routed again (2.3 ps
+# under the bound with no margin), so the repair aims 10 ps past zero.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # The wires of every net whose pins changed or moved are taken out, and the

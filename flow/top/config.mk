@@ -65,6 +65,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
+# The specification's insertion limit, PLL output to any core flop, in ps.
+export TOP_INSERTION_LIMIT = 650
 export TOP_SLICE_SLOW_LIB = $(TOP_SLICE_VIEWS)/wdec_slice_slow.lib
 
 # GLOBAL ROUTE

@@ -6,10 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Every cell with its master, place and orientation, and every net with its
@@ -36,6 +33,29 @@ proc pins {block} {
 # router's patches from the database that is written at the end.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
+}
+
+# CONSTRAINTS
+# Read once the routed parasitics are in, since each port budget takes as
+# its reference the register whose clock arrives nearest the mean when the
+# constraints are read. Read before them, the repair took another reference
+# register and saw the stream inputs' hold at FF up to 10 ps better than a
+# session that reads the constraints last (+6.4 against -3.9 ps at
+# s_axis_tdata[234] in a trial layout of release 1.4).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# COUPLING
+# The sign-off's timing takes coupling capacitance to ground once. For setup
+# it counts twice here, as for neighbours that switch against the net, so
+# that setup is repaired with room for crosstalk. Hold is read both plainly
+# and with the couplings left out, as for neighbours that switch with the
+# net. Neither bounds the other: the clock's own wires speed up too without
+# couplings, and the slices' wt_credit pins read 23 ps better so.
+read_spef -corner slow -coupling_reduction_factor 2 $::env(OBJECTS_DIR)/5_route_slow.spef
+proc fast_couplings {factor} {
+  read_spef -corner fast -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_fast.spef
 }
 
 # PLACES AND PINS BEFORE THE CHANGES
@@ -85,9 +105,10 @@ proc register_means {} {
   foreach pin [get_pins u_slice_*/clk] {
     lappend slices [expr {[get_property $pin arrival_max_rise] + [slice_tree_latency [get_property $pin slew_max]]}]
   }
-  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]]
+  return [list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}] \
+    [tcl::mathfunc::max {*}$top]]
 }
-lassign [register_means] top_mean slice_mean
+lassign [register_means] top_mean slice_mean top_latest
 set delays [lsort [lmap inst [get_cells register_clock_delay*] {get_full_name $inst}]]
 set first ""
 foreach name $delays {
@@ -97,16 +118,34 @@ foreach name $delays {
   }
 }
 set balance [expr {$first ne "" && $slice_mean - $top_mean > 10.0}]
+
+# No buffer goes in that would take the latest top register past the
+# insertion limit less 10 ps, which the flat clock check holds. Each buffer
+# is taken to add what the first one of the chain adds.
+set insertion_room [expr {$::env(TOP_INSERTION_LIMIT) - 10.0}]
+if {$balance} {
+  set buffer_step [expr {[get_property [get_pins $first/Y] arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+  if {$top_latest + $buffer_step > $insertion_room} {
+    utl::info FLW 978 [format "No delay buffer: the latest top register at %.1f ps would pass %.1f ps." $top_latest $insertion_room]
+    set balance 0
+  }
+}
 utl::info FLW 973 [format "Routed clock: top registers at %.1f ps, slice registers at %.1f ps." $top_mean $slice_mean]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+fast_couplings 0
+set hold_bare [sta::time_sta_ui [sta::worst_slack_cmd min]]
+fast_couplings 1
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 970 [format "Routed top before the repair: setup %.1f ps, hold %.1f ps." $setup $hold]
+utl::info FLW 970 [format "Routed top before the repair: setup %.1f ps, hold %.1f ps, %.1f ps without couplings." \
+  $setup $hold $hold_bare]
 # SHIFT HOLD
 # Endpoints that shift_hold.tcl found under its margin in shift, where the
 # functional setup slack leaves room, get a buffer at the endpoint itself,
 # so that no other load of the net is slowed: a hold repair run in shift
-# buffered s_axis_tvalid and cost functional setup 32.6 ps.
+# buffered s_axis_tvalid and cost functional setup 32.6 ps. An endpoint takes
+# its buffer where the functional setup slack, read with the couplings
+# doubled, covers the buffer at SS (about 25 ps) and the repair's margin.
 set shift_fixes {}
 if {[info exists ::env(TOP_SHIFT_HOLD)] && [file exists $::env(TOP_SHIFT_HOLD)]} {
   set channel [open $::env(TOP_SHIFT_HOLD)]
@@ -117,7 +156,7 @@ if {[info exists ::env(TOP_SHIFT_HOLD)] && [file exists $::env(TOP_SHIFT_HOLD)]}
     lassign $line name slack
     set pin [get_pins $name]
     set room [get_property $pin slack_max]
-    if {$room > 40.0} {
+    if {$room > 30.0} {
       lappend shift_fixes $name
     } else {
       utl::warn FLW 976 [format "Shift hold at %s (%.1f ps) left: functional setup slack %.1f ps." $name $slack $room]
@@ -126,13 +165,17 @@ if {[info exists ::env(TOP_SHIFT_HOLD)] && [file exists $::env(TOP_SHIFT_HOLD)]}
   close $channel
 }
 
-if {$setup >= 0 && $hold >= 0 && !$balance && [llength $shift_fixes] == 0} {
+if {$setup >= 0 && $hold >= 0 && $hold_bare >= 0 && !$balance && [llength $shift_fixes] == 0} {
   exit
 }
 
 # REPAIR
 # Hold is repaired to a small margin, since flat timing reads hold inside a
-# slice some picoseconds worse than the slice's view does.
+# slice some picoseconds worse than the slice's view does. Setup is repaired
+# to 15 ps: with both corners loaded, each port budget's reference register
+# is picked against both, and its arrival at SS lay up to 10 ps off the one
+# that a session of one corner picks (s_axis_tuser[25] to beat_broadcast:
+# +5.2 ps here, -4.9 ps in the coupling reading, on one trial layout).
 remove_fillers
 global_route -start_incremental
 # One buffer at a time, until the gap is under half of what the last one
@@ -143,10 +186,10 @@ while {$balance && $added < 6} {
   set first [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $first/A] \
     -buffer_name register_clock_delay_eco -net_name register_clock_delay_eco]]
   incr added
-  lassign [register_means] top_mean slice_mean
+  lassign [register_means] top_mean slice_mean top_latest
   set step [expr {$gap - ($slice_mean - $top_mean)}]
   utl::info FLW 974 [format "Delay buffer %d: top registers at %.1f ps, slice registers at %.1f ps." $added $top_mean $slice_mean]
-  if {$slice_mean - $top_mean < $step / 2} {
+  if {$slice_mean - $top_mean < $step / 2 || $top_latest + $step > $insertion_room} {
     break
   }
 }
@@ -181,7 +224,9 @@ set repair_args {}
 if {[info exists ::env(TOP_REPAIR_TIMING_ARGS)]} {
   set repair_args $::env(TOP_REPAIR_TIMING_ARGS)
 }
-repair_timing -setup_margin 5 -hold_margin 5 {*}$repair_args
+repair_timing -setup_margin 15 -hold_margin 5 {*}$repair_args
+fast_couplings 0
+repair_timing -hold -hold_margin 5 {*}$repair_args
 detailed_placement
 
 # The wires of every net whose pins changed or moved are taken out, and the

@@ -34,7 +34,7 @@ TOP_VIEW_FILES = $(TOP_SLICE_VIEWS)/wdec_slice.lef $(TOP_SLICE_VIEWS)/wdec_slice
 TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_GRID) $(TOP_PNR_SETTINGS) \
   $(wildcard $(TOP_COMMON_DIR)/scan*.tcl) $(TOP_FLOW_DIR)/config.mk \
   $(addprefix $(TOP_FLOW_DIR)/,plan.tcl outline.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl pdn_done.tcl)
-TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl scan_stitch.tcl finish_place.tcl)
+TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl stations.tcl scan_stitch.tcl finish_place.tcl)
 TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl report.tcl)
 TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/grt_setup.tcl $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/shift_hold.tcl \
   $(TOP_PROJECT)/constraints/top/shift.sdc
@@ -138,6 +138,36 @@ top-check-floorplan: $(TOP_STAMPS)/place.done
 	python3 $(TOP_PROJECT)/scripts/check_floorplan.py --def $(TOP_PLACED_DEF) \
 	  --config $(TOP_FLOW_DIR)/config.mk --lef $(TOP_LEFS)
 
+# LINK HOPS
+# Every register-to-register hop of the links, from the stream input through
+# the splitter and the link FIFOs and the edge stations to the slices' pins,
+# centre to centre, as placed and as routed. The damaged copy moves link 3's
+# lnk_valid station flop to the first site of the spine's rows at the west
+# edge (LINK_HOP_WEST_X, in DEF units), and the check must fail on that flop.
+# The limit is the specification's (section *Spine*, longest hop).
+LINK_HOP_LIMIT ?= 400
+LINK_HOP_WEST_X := 1080
+TOP_LINK_HOPS = python3 $(TOP_PROJECT)/scripts/check_link_hops.py --lef $(TOP_LEFS) --limit $(LINK_HOP_LIMIT) --links 8
+TOP_LINK_HOPS_DAMAGED = $(TOP_WORK)/link_hops_damaged
+
+.PHONY: top-check-link-hops top-check-link-hops-routed top-check-link-hops-damaged
+top-check-link-hops: $(TOP_STAMPS)/place.done
+	$(TOP_LINK_HOPS) --def $(TOP_PLACED_DEF) --out $(TOP_WORK)/link_hops_placed.txt
+
+top-check-link-hops-routed:
+	@for file in $(TOP_WORK)/final.def $(TOP_LEFS); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+	$(TOP_LINK_HOPS) --def $(TOP_WORK)/final.def --out $(TOP_WORK)/link_hops_final.txt
+
+top-check-link-hops-damaged: $(TOP_STAMPS)/place.done
+	sed -E '0,/^(\s*- u_link_3\.u_station\.lnk_valid\S* \S+ .*\+ (PLACED|FIXED) \( )-?[0-9]+ /s//\1$(LINK_HOP_WEST_X) /' \
+	  $(TOP_PLACED_DEF) > $(TOP_LINK_HOPS_DAMAGED).def
+	@! cmp -s $(TOP_PLACED_DEF) $(TOP_LINK_HOPS_DAMAGED).def || { echo "$@: no station flop of link 3 was moved"; exit 1; }
+	@if $(TOP_LINK_HOPS) --def $(TOP_LINK_HOPS_DAMAGED).def --out $(TOP_LINK_HOPS_DAMAGED).txt; then \
+	  echo "$@: the check passed with a station flop of link 3 at the west end of the spine"; exit 1; \
+	elif ! grep -Eq '^T3->slice +3 .*u_link_3\.u_station\.lnk_valid' $(TOP_LINK_HOPS_DAMAGED).txt; then \
+	  echo "$@: the check failed, but its longest hop into slice 3 is not from the moved flop"; exit 1; \
+	else echo "$@: failed as it must"; fi
+
 # REPAIR BUFFER CENSUS
 # Hold and slew buffers of the routed top by interface and by the step that
 # put them in (scripts/buffer_census.tcl).
@@ -165,12 +195,14 @@ TOP_COUPLING_SPEF_DIR ?= $(TOP_WORK)/objects/asap7/wdec_top/base
 TOP_COUPLING_LOGS = $(TOP_COUPLING)/logs/asap7/wdec_top/base
 TOP_COUPLING_THREADS := 4
 TOP_COUPLING_RUNS := func_slow func_fast shift_slow shift_fast
+TOP_COUPLING_GROUPS := $(TOP_FLOW_DIR)/coupling_groups.tcl
+TOP_COUPLING_MACROS := wdec_slice npu_pll
 
 top_coupling_mode = $(word 1,$(subst _, ,$(1)))
 top_coupling_corner = $(word 2,$(subst _, ,$(1)))
 top_coupling_check = $(if $(filter slow,$(call top_coupling_corner,$(1))),setup,hold)
 top_coupling_inputs = $(TOP_COUPLING_DB) $(TOP_COUPLING_SPEF_DIR)/5_route_$(call top_coupling_corner,$(1)).spef \
-  $(TOP_PROJECT)/constraints/top/$(call top_coupling_mode,$(1)).sdc
+  $(TOP_PROJECT)/constraints/top/$(call top_coupling_mode,$(1)).sdc $(TOP_COUPLING_GROUPS)
 
 .PHONY: top-coupling $(addprefix top-coupling-,$(TOP_COUPLING_RUNS))
 top-coupling: $(addprefix top-coupling-,$(TOP_COUPLING_RUNS))
@@ -187,5 +219,76 @@ $(addprefix top-coupling-,$(TOP_COUPLING_RUNS)): top-coupling-%:
 	  COUPLING_MODE=$(call top_coupling_mode,$*) COUPLING_CORNER=$(call top_coupling_corner,$*) \
 	  COUPLING_DB='$(word 1,$(call top_coupling_inputs,$*))' COUPLING_SPEF='$(word 2,$(call top_coupling_inputs,$*))' \
 	  COUPLING_SDC='$(word 3,$(call top_coupling_inputs,$*))' COUPLING_OUT=$(TOP_COUPLING) \
+	  COUPLING_GROUPS=$(TOP_COUPLING_GROUPS) COUPLING_MACROS='$(TOP_COUPLING_MACROS)' \
 	  > /dev/null || { tail -n 20 $(TOP_COUPLING_LOGS)/coupling_$*.log; exit 1; }
 	@grep "^coupling:" $(TOP_COUPLING_LOGS)/coupling_$*.log
+
+# SLICE WIRES UNDER THE TOP
+# The routed top with the slices' own wires on their two upper layers, each
+# slice net a net of its own, extracted at each corner beside the top alone
+# with the same settings. Every endpoint's slack is then read with the
+# couplings doubled for setup and dropped for hold. One session at a time.
+TOP_SLICE_COUPLING ?= $(TOP_WORK)/slice_coupling
+TOP_SLICE_COUPLING_DEF ?= $(TOP_WORK)/final.def
+TOP_SLICE_COUPLING_SLICE_DEF ?= $(TOP_PROJECT)/build/slice/final.def
+TOP_SLICE_COUPLING_REFERENCE ?= $(TOP_COUPLING)
+TOP_SLICE_COUPLING_LAYERS := M5 M6
+TOP_SLICE_COUPLING_THREADS := 4
+TOP_SLICE_COUPLING_RUNS := func_slow func_fast shift_slow shift_fast
+TOP_SLICE_COUPLING_LOGS = $(TOP_SLICE_COUPLING)/logs/asap7/wdec_top/base
+TOP_SLICE_COUPLING_LEFS = $(filter-out $(TOP_SLICE_VIEWS)/wdec_slice.lef,$(TOP_LEFS)) \
+  $(TOP_SLICE_COUPLING)/wdec_slice.lef
+
+# $(1): log name, then the session's own variables
+top_slice_coupling_session = $(TOP_ORFS) run WORK_HOME=$(TOP_SLICE_COUPLING) NUM_CORES=$(TOP_SLICE_COUPLING_THREADS) \
+  RUN_SCRIPT=$(TOOLS_DIR)/slice_coupling.tcl RUN_LOG_NAME_STEM=$(1) SLICE_COUPLING_OUT=$(TOP_SLICE_COUPLING) \
+  $(2) > /dev/null || { tail -n 20 $(TOP_SLICE_COUPLING_LOGS)/$(1).log; exit 1; }
+
+$(addprefix $(TOP_SLICE_COUPLING)/,top_slices.def wdec_slice.lef over_slices.tsv slice_ports.tsv) &: \
+  $(TOP_SLICE_COUPLING_DEF) $(TOP_SLICE_COUPLING_SLICE_DEF) \
+  $(TOP_SLICE_VIEWS)/wdec_slice.lef $(TOP_PROJECT)/scripts/slice_wires_def.py
+	@mkdir -p $(@D)
+	python3 $(TOP_PROJECT)/scripts/slice_wires_def.py --top-def $(TOP_SLICE_COUPLING_DEF) \
+	  --slice-def $(TOP_SLICE_COUPLING_SLICE_DEF) --slice-lef $(TOP_SLICE_VIEWS)/wdec_slice.lef \
+	  --layers $(TOP_SLICE_COUPLING_LAYERS) --out-def $(@D)/top_slices.def --out-lef $(@D)/wdec_slice.lef \
+	  --out-nets $(@D)/over_slices.tsv --out-ports $(@D)/slice_ports.tsv
+
+$(TOP_SLICE_COUPLING)/top_%.spef: $(TOP_SLICE_COUPLING_DEF) $(TOOLS_DIR)/slice_coupling.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(@D)
+	$(call top_slice_coupling_session,extract_top_$*,SLICE_COUPLING_STEP=extract SLICE_COUPLING_CORNER=$* \
+	  SLICE_COUPLING_LEFS='$(TOP_LEFS)' SLICE_COUPLING_DEF=$(TOP_SLICE_COUPLING_DEF) SLICE_COUPLING_SPEF=$@)
+	@grep "^slice coupling:" $(TOP_SLICE_COUPLING_LOGS)/extract_top_$*.log
+
+$(TOP_SLICE_COUPLING)/slices_%.spef: $(TOP_SLICE_COUPLING)/top_slices.def $(TOP_SLICE_COUPLING)/wdec_slice.lef \
+  $(TOOLS_DIR)/slice_coupling.tcl
+	$(call top_slice_coupling_session,extract_slices_$*,SLICE_COUPLING_STEP=extract SLICE_COUPLING_CORNER=$* \
+	  SLICE_COUPLING_LEFS='$(TOP_SLICE_COUPLING_LEFS)' SLICE_COUPLING_DEF=$< SLICE_COUPLING_SPEF=$@)
+	@grep "^slice coupling:" $(TOP_SLICE_COUPLING_LOGS)/extract_slices_$*.log
+
+top_slice_coupling_corner = $(word 2,$(subst _, ,$(1)))
+top_slice_coupling_spef = $(TOP_SLICE_COUPLING)/$(2)_$(call top_slice_coupling_corner,$(1)).spef
+
+.PHONY: top-slice-coupling $(addprefix top-slice-coupling-,$(TOP_SLICE_COUPLING_RUNS))
+top-slice-coupling: $(addprefix top-slice-coupling-,$(TOP_SLICE_COUPLING_RUNS)) \
+  $(TOP_SLICE_COUPLING)/over_slices.tsv $(TOP_SLICE_COUPLING)/slice_ports.tsv
+	python3 $(TOP_PROJECT)/scripts/slice_coupling_summary.py $(TOP_SLICE_COUPLING) \
+	  $(foreach run,$(TOP_SLICE_COUPLING_RUNS),$(run)_$(call top_coupling_check,$(run))) \
+	  --top-spef $(TOP_COUPLING_SPEF_DIR)/5_route_slow.spef --slices-spef $(TOP_SLICE_COUPLING)/slices_slow.spef \
+	  $(if $(wildcard $(TOP_SLICE_COUPLING_REFERENCE)/*_bound.tsv),--reference $(TOP_SLICE_COUPLING_REFERENCE)) \
+	  --out $(TOP_SLICE_COUPLING)/summary.txt
+
+$(foreach run,$(TOP_SLICE_COUPLING_RUNS),$(eval top-slice-coupling-$(run): \
+  $(call top_slice_coupling_spef,$(run),top) $(call top_slice_coupling_spef,$(run),slices)))
+
+$(addprefix top-slice-coupling-,$(TOP_SLICE_COUPLING_RUNS)): top-slice-coupling-%:
+	@for file in $(TOP_COUPLING_DB) $(TOP_COUPLING_SPEF_DIR)/5_route_$(call top_slice_coupling_corner,$*).spef \
+	  $(TOP_PROJECT)/constraints/top/$(call top_coupling_mode,$*).sdc; do \
+	  test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+	$(call top_slice_coupling_session,timing_$*,SLICE_COUPLING_STEP=timing \
+	  SLICE_COUPLING_MODE=$(call top_coupling_mode,$*) SLICE_COUPLING_CORNER=$(call top_slice_coupling_corner,$*) \
+	  SLICE_COUPLING_DB=$(TOP_COUPLING_DB) SLICE_COUPLING_SDC=$(TOP_PROJECT)/constraints/top/$(call top_coupling_mode,$*).sdc \
+	  SLICE_COUPLING_TOP_FLOW_SPEF=$(TOP_COUPLING_SPEF_DIR)/5_route_$(call top_slice_coupling_corner,$*).spef \
+	  SLICE_COUPLING_TOP_SPEF=$(call top_slice_coupling_spef,$*,top) \
+	  SLICE_COUPLING_SLICES_SPEF=$(call top_slice_coupling_spef,$*,slices))
+	@grep "^slice coupling:" $(TOP_SLICE_COUPLING_LOGS)/timing_$*.log

@@ -246,3 +246,5 @@ for {set slice 0} {$slice < 8} {incr slice} {
   }
 }
 utl::info FLW 923 "Built scan trunks for scan_en and 32 slice scan inputs with [llength [get_cells {scan_en_* scan_in_*}]] repeaters."
+
+source $::env(TOP_FLOW_DIR)/stations.tcl

@@ -8,25 +8,41 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] shift.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
 }
 
+# The constraints follow the parasitics, as in eco.tcl, so that each port
+# budget's reference register is chosen on the routed clock.
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] shift.sdc]
+set_propagated_clock [all_clocks]
+
+# Hold is read plainly and with the couplings left out, as in eco.tcl, and
+# each endpoint is written once with the lower of its two slacks.
 set margin 10.0
+set found [dict create]
+foreach factor {1 0} {
+  read_spef -corner fast -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_fast.spef
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path_end endpoint]
+    if {[sta::Pin_is_top_level_port $pin]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set slack [get_property $path_end slack]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+}
 set channel [open $::env(TOP_SHIFT_HOLD) w]
 set count 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [get_property $path_end endpoint]
-  if {[sta::Pin_is_top_level_port $pin]} {
-    continue
-  }
-  puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path_end slack]]
+dict for {name slack} $found {
+  puts $channel [format "%s %.2f" $name $slack]
   incr count
 }
 close $channel
-utl::info FLW 975 [format "Shift: %d endpoints under %.1f ps of hold slack, worst %.1f ps." $count $margin \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set worst [expr {$count > 0 ? [tcl::mathfunc::min {*}[dict values $found]] : $margin}]
+utl::info FLW 975 [format "Shift: %d endpoints under %.1f ps of hold slack, worst %.1f ps." $count $margin $worst]
