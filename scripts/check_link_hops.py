@@ -28,6 +28,8 @@ CLOCK_GATE_PREFIXES = ("ICG",)
 DATA_INPUTS = {"D"}
 FLOP_OUTPUTS = {"Q", "QN"}
 MACRO_CLASSES = {"BLOCK", "PAD", "RING", "COVER"}
+REPEATER_PREFIXES = ("BUF", "INV", "HB")
+HOLD_PREFIXES = ("HB",)
 
 # Kinds in the order of the table. Any other pairing is listed after them.
 KINDS = ["T1->T2", "T2->T1", "T2->T2", "T2->T3", "T3->T2", "T3->slice", "slice->T3", "T1->T1", "T3->T3"]
@@ -362,7 +364,11 @@ class Design:
     # The launching nets' cone through combinational cells, up to the first
     # register, macro, port or clock gate on every branch.
     def captures(self, nets):
+        return self.reach(nets)[0]
+
+    def reach(self, nets):
         found = set()
+        cells = set()
         seen = set(nets)
         queue = list(nets)
         while queue:
@@ -371,6 +377,7 @@ class Design:
                 kind = self.kind[instance]
                 if kind == "logic":
                     if self.input_direction(instance, pin):
+                        cells.add(instance)
                         for output in self.outputs[instance]:
                             if output not in seen:
                                 seen.add(output)
@@ -381,7 +388,7 @@ class Design:
                 elif kind == "macro":
                     if instance in self.slices and SLICE_INPUTS.fullmatch(pin):
                         found.add((instance, pin))
-        return found
+        return found, cells
 
     def point(self, instance, pin):
         component = self.components[instance]
@@ -402,7 +409,7 @@ def point_name(instance, pin):
 
 # HOPS
 
-def measure(design, limit):
+def launches_of(design):
     launches = []
     for instance in sorted(design.group):
         nets = [design.pin_net[(instance, pin)] for pin in sorted(FLOP_OUTPUTS) if (instance, pin) in design.pin_net]
@@ -415,7 +422,11 @@ def measure(design, limit):
                 raise LayoutError(f"{instance} ({design.components[instance]['master']}) has no {direction} pin {pin}")
         if (instance, SLICE_OUTPUT) in design.pin_net:
             launches.append((instance, SLICE_OUTPUT, [design.pin_net[(instance, SLICE_OUTPUT)]]))
+    return launches
 
+
+def measure(design, limit):
+    launches = launches_of(design)
     rows = {}
     points = {}
     for instance, pin, nets in launches:
@@ -441,6 +452,27 @@ def measure(design, limit):
                 row["launch"] = point_name(instance, pin)
                 row["capture"] = point_name(*capture)
     return rows
+
+
+# REPEATERS
+# Buffers and inverters that a hop between two stages passes, those of the
+# kit's hold cells counted apart: each lies in the cone of a launching
+# register of one stage and reaches a capture of another.
+def repeaters(design):
+    after = {}
+    found = {}
+    for instance, pin, nets in launches_of(design):
+        launch_group = design.group_of(instance, pin)[0]
+        for cell in design.reach(nets)[1]:
+            master = design.components[cell]["master"]
+            if not master.startswith(REPEATER_PREFIXES) or cell in found:
+                continue
+            if cell not in after:
+                after[cell] = {design.group_of(*capture)[0] for capture in design.captures(design.outputs[cell])}
+            if after[cell] - {launch_group}:
+                found[cell] = "hold" if master.startswith(HOLD_PREFIXES) else "repeater"
+    return {"repeaters": sum(kind == "repeater" for kind in found.values()),
+            "hold": sum(kind == "hold" for kind in found.values())}
 
 
 def ordered(rows):
@@ -480,7 +512,7 @@ def missing_groups(design, rows, expected):
     return counts, sorted(links), missing
 
 
-def report(design, rows, limit, expected, def_path):
+def report(design, rows, limit, expected, def_path, cells=None):
     counts, links, missing = missing_groups(design, rows, expected)
     lines = [f"link hops of {design.layout['design']} in {def_path}, limit {limit:.1f} um", ""]
     lines.append(f"{'kind':<10} {'link':>4} {'hops':>7} {'longest um':>10}  launch -> capture")
@@ -489,6 +521,9 @@ def report(design, rows, limit, expected, def_path):
         lines.append(f"{row['kind']:<10} {link:>4} {row['hops']:>7} {row['longest']:>10.1f}  "
                      f"{row['launch']} -> {row['capture']}")
     lines.append("")
+    if cells is not None:
+        lines.append(f"between stages: {cells['repeaters']} buffers and inverters, {cells['hold']} hold cells")
+        lines.append("")
 
     verdicts = []
     slice_count = len(design.slices)
@@ -531,6 +566,7 @@ def report(design, rows, limit, expected, def_path):
                  for row in ordered(rows)],
         "longest": None if longest is None else {key: longest.get(key) for key in
                                                  ("kind", "link", "longest", "launch", "capture")},
+        "between_stages": cells,
         "passed": all(passed for _, passed, _ in verdicts),
     }
     return "\n".join(lines), figures
@@ -546,6 +582,8 @@ def main():
                         help="links 0 to N-1 must be present, beside any that the DEF names")
     parser.add_argument("--out", help="also write the table to this file")
     parser.add_argument("--json", help="write the figures to this file")
+    parser.add_argument("--repeaters", action="store_true",
+                        help="also count the buffers, inverters and hold cells on hops between stages")
     arguments = parser.parse_args()
 
     try:
@@ -553,7 +591,8 @@ def main():
         layout = read_def(arguments.def_path)
         design = Design(layout, macros)
         rows = measure(design, arguments.limit)
-        text, figures = report(design, rows, arguments.limit, arguments.links, arguments.def_path)
+        cells = repeaters(design) if arguments.repeaters else None
+        text, figures = report(design, rows, arguments.limit, arguments.links, arguments.def_path, cells)
     except (LayoutError, ValueError, IndexError, KeyError) as error:
         text, figures = f"FAIL input: {error}", {"def": arguments.def_path, "passed": False, "error": str(error)}
 

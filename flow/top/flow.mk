@@ -156,7 +156,7 @@ top-check-link-hops: $(TOP_STAMPS)/place.done
 
 top-check-link-hops-routed:
 	@for file in $(TOP_WORK)/final.def $(TOP_LEFS); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
-	$(TOP_LINK_HOPS) --def $(TOP_WORK)/final.def --out $(TOP_WORK)/link_hops_final.txt
+	$(TOP_LINK_HOPS) --def $(TOP_WORK)/final.def --repeaters --out $(TOP_WORK)/link_hops_final.txt
 
 top-check-link-hops-damaged: $(TOP_STAMPS)/place.done
 	sed -E '0,/^(\s*- u_link_3\.u_station\.lnk_valid\S* \S+ .*\+ (PLACED|FIXED) \( )-?[0-9]+ /s//\1$(LINK_HOP_WEST_X) /' \

@@ -164,3 +164,10 @@ def test_out_and_json(tmp_path):
     assert written["passed"] is False
     assert written["longest"]["kind"] == "T2->T3" and written["longest"]["longest"] == pytest.approx(130.135)
     assert written["links"] == [0] and written["missing"] == []
+
+
+def test_repeaters_between_stages():
+    result = check(CASE / "good.def", 50, "--repeaters")
+    assert result.returncode == 0, result.stdout
+    assert "between stages: 3 buffers and inverters, 0 hold cells" in result.stdout
+    assert "between stages" not in check(CASE / "good.def").stdout
