@@ -130,7 +130,12 @@ $(TOP_WORK)/top_routed.png: $(TOP_STAMPS)/final.done $(TOP_FLOW_DIR)/picture.tcl
 	  TOP_PICTURE_DEF=$(TOP_WORK)/final.def TOP_PICTURE=$@ \
 	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/picture.tcl
 
-top-picture: $(TOP_WORK)/top_placed.png $(TOP_WORK)/top_routed.png
+$(TOP_WORK)/spine_placed.png: $(TOP_STAMPS)/place.done $(TOP_FLOW_DIR)/picture.tcl
+	cd $(TOP_WORK) && QT_QPA_PLATFORM=offscreen TOP_PICTURE_LEFS="$(TOP_LEFS)" \
+	  TOP_PICTURE_DEF=$(TOP_PLACED_DEF) TOP_PICTURE=$@ TOP_PICTURE_SPINE=1 \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/picture.tcl
+
+top-picture: $(TOP_WORK)/top_placed.png $(TOP_WORK)/top_routed.png $(TOP_WORK)/spine_placed.png
 
 # FLOORPLAN CHECK
 .PHONY: top-check-floorplan
