@@ -52,8 +52,12 @@ set_propagated_clock [all_clocks]
 # that setup is repaired with room for crosstalk. Hold is read both plainly
 # and with the couplings left out, as for neighbours that switch with the
 # net. Neither bounds the other: the clock's own wires speed up too without
-# couplings, and the slices' wt_credit pins read 23 ps better so.
-read_spef -corner slow -coupling_reduction_factor 2 $::env(OBJECTS_DIR)/5_route_slow.spef
+# couplings, and the slices' wt_credit pins read 23 ps better so. The clock
+# balance below reads the plain extraction, as the flat clock check does:
+# with the couplings doubled the top's latest register read 19 ps late.
+proc slow_couplings {factor} {
+  read_spef -corner slow -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_slow.spef
+}
 proc fast_couplings {factor} {
   read_spef -corner fast -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_fast.spef
 }
@@ -132,6 +136,7 @@ if {$balance} {
 }
 utl::info FLW 973 [format "Routed clock: top registers at %.1f ps, slice registers at %.1f ps." $top_mean $slice_mean]
 
+slow_couplings 2
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 fast_couplings 0
 set hold_bare [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -180,6 +185,7 @@ remove_fillers
 global_route -start_incremental
 # One buffer at a time, until the gap is under half of what the last one
 # closed; the new nets are timed without wires until they are routed.
+slow_couplings 1
 set added 0
 while {$balance && $added < 6} {
   set gap [expr {$slice_mean - $top_mean}]
@@ -193,6 +199,7 @@ while {$balance && $added < 6} {
     break
   }
 }
+slow_couplings 2
 # A slice's scan input gets its buffer in the spine, just off the pin at the
 # slice's edge: the slice's view reads hold there some picoseconds better
 # than flat timing does (top-11: +3.5 ps by the view, -1.0 ps flat at SS on

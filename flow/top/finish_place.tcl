@@ -3,6 +3,19 @@
 # runs here, before the placement is written, and hold waits for the tree.
 repair_timing_helper -setup
 detailed_placement
+
+# REGIONS
+# The link stages' regions have done their work once the cells stand in
+# them, and later legalisation moves them little. They are taken out here:
+# OpenROAD's placement check, which the sign-off runs, stops on a layout that
+# holds them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -54,6 +54,16 @@ foreach {chain flops} $chains {
 # CHAIN ENDS
 # A chain must not end on the first stage of a synchronizer, whose output
 # would then reach a port. Such a flop is moved to the head of its chain.
+# Nor does a chain end in T2, the splitter and the link FIFOs: a chain's end
+# flops are port registers, which the sign-off holds within 5% of the period
+# of their mean arrival, and the tree builder clocks T2 late on purpose for
+# its long hops from T1 (the median 35 ps after T1's at SS on top-16, and
+# chain 32's head 52 ps after the port registers' mean in its sign-off).
+proc ::plan::in_splitter {inst} {
+  set name [$inst getName]
+  return [expr {[string match u_splitter.* $name] || [string match u_link_*.u_fifo.* $name]}]
+}
+
 proc ::plan::driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -74,7 +84,7 @@ foreach {chain flops} $chains {
   set gate_input [$end_gate findITerm B]
   for {set moves 1} {$moves < [llength $flops]} {incr moves} {
     set last [::plan::driver [$gate_input getNet]]
-    if {$last eq "" || ![string match *first_stage* [$last getName]]} {
+    if {$last eq "" || (![string match *first_stage* [$last getName]] && ![::plan::in_splitter $last])} {
       break
     }
     set head ""
@@ -117,6 +127,9 @@ foreach {chain flops} $chains {
   set nearest ""
   set best 0
   foreach flop $flops {
+    if {[::plan::in_splitter $flop]} {
+      continue
+    }
     lassign [scan::centre $flop] x y
     set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
     if {$nearest eq "" || $distance < $best} {
