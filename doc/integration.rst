@@ -630,31 +630,36 @@ Coupling
 
 The sign-off times both levels on OpenRCX's extraction with every coupling
 capacitance taken to ground once, and no switching neighbour moves an edge.
-The top's flow runs without the router's noise cures. The top's nets that
-run over the slices were therefore timed again on top-15 (run record
-*Release 1.3 pass*, ``make top-coupling``), against a plain worst setup
-slack of +24.2 ps at SS and hold slack of +10.5 ps at FF on the flow's
-extraction:
+We read both levels again on their routed layouts with the couplings doubled
+for setup at SS, as for neighbours that switch against the net, and left out
+for hold at FF (``make slice-coupling``, ``make top-coupling``). From release
+1.4 each level's post-route repair reads its extraction that way too.
 
-- With the extraction's couplings doubled for setup, three link bits into
-  slices 3 and 7 miss by up to 24.1 ps (``u_slice_3/lnk_data[23]``), and
-  every other endpoint meets. These links run 440 to 480 um from their edge
-  stations over the slices, beside the other bits of their bus. With the
-  couplings left out for hold, the worst hold slack is +4.8 ps in func and
-  +2.7 ps in shift. The weight buses, the partial-sum crossing, the resets
-  and the scan trunks meet both readings.
-- With the router's own crosstalk terms, the top fails in every group
-  (setup -344.4 ps, hold -109.8 ps in func). These terms put delay on nets
-  that the extraction gives no coupling, and no second tool confirms them.
-  Release 1.1's top, with the cures on, fails them too (-215.4 ps and
-  -72.6 ps).
+- Slice (slice-9): every endpoint meets, setup +4.9 ps and hold +11.5 ps,
+  in both modes. The slice keeps the router's noise cures.
+- Top (top-16): every endpoint meets, setup +16.2 ps (func) and +59.2 ps
+  (shift), hold +3.8 ps (func) and +1.4 ps (shift). The links, which release
+  1.3 missed by up to 24.1 ps while their stations stood at the west end,
+  keep +89.8 ps now
+  that each station stands at its slice's pins. The top runs without the
+  router's noise cures, and the router's own crosstalk terms still fail it
+  (setup -225.3 ps, hold -47.6 ps in func) on delays that the extraction does
+  not bear out.
+- Top over the slices (``make top-slice-coupling``): the top extracted with
+  the slices' M5 and M6 wires beside its own. 1,023 top nets run over the
+  slices, 976 of them partial sums, and 21.9% of their capacitance couples
+  to slice wires, at most 36.8% of one net. Against the top alone on the
+  same extraction, the slices' wires cost at most 13.1 ps (partial sums,
+  which keep +49.7 ps) and turn no endpoint negative. The slices' own paths with
+  the top's wires as their neighbours were not read.
 
-The integrator should time the links into slices 3 and 7 with the chip's
-crosstalk analysis, or keep their neighbouring routes quiet. Spacing the
-link nets at twice the pitch met the doubled-coupling reading on a trial,
-at the cost of global-route overflow (run record *Release 1.3 pass*,
-trials N3 and N4). Coupling between the top's wires and the slices' own
-wires below them is in neither level's extraction.
+That reading needs an extraction that lists couplings across layers by net
+pair, where the flow's extraction takes them to ground. Doubling those couplings as well fails the top alone by
+82.8 ps of setup in func (642 ends, the stream input's words on their
+380 um hops into the FIFOs) and by 7.0 ps of hold in func and 8.8 ps in
+shift. The integrator should time the spine's link stages
+and stream input with the chip's crosstalk analysis, which counts those
+couplings as it sees fit.
 
 What stays open
 ---------------

@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.4 (candidate, not released)
+-------------------------------------
+
+The sources at commit ``a152e1b`` are the candidate for release 1.4, as
+``make signoff`` built and judged them in a clean clone: slice-9 and top-16
+(see the run record *Release 1.4 pass*). The slice says **SIGNOFF PASS**.
+The top says SIGNOFF FAIL on one item, hold in shift at FF by 2.4 ps on five
+ports, so release 1.4 is not marked, and release 1.3 stays the last release
+with both levels signed off. Later commits change only documents, records,
+pictures, the pending list and the figures file.
+
+The candidate changes the top's placement and both levels' post-route
+repair, and not the function: the RTL, the constraints, the testbenches and
+the slice's floorplan are those of release 1.3. Releases 1.3 (``daec042``),
+1.2 (``b4d25ea``), 1.1 (``87f02aa``) and 1.0 (``9a094d7``) still build.
+
+What changed:
+
+- The spine's link stages are regions of the top's placement, found by
+  query: T1 at the west end beside the stream pins, T2 (the splitter with
+  the links' FIFOs) midway between T1's west end and the farthest station,
+  and each T3 under its slice's link pins. Each holds its flops and the
+  gates that serve them alone, and the regions are taken out once the cells
+  are placed.
+- The specification derives the longest hop that the link path may have,
+  400 um, and ``make top-check-link-hops`` holds it on the placed top (in
+  CI, with a damaged case that must fail) and on the routed top (in the own
+  checks). The longest hop is 382.0 um; it was 510.7 um.
+- Both levels' post-route repairs read their extraction with the couplings
+  doubled for setup at SS; the top's also repairs hold with the couplings
+  left out, reads its constraints after the routed parasitics, so that each
+  port budget takes the sign-off's reference register, and balances its
+  clock on the plain reading within the insertion limit. No scan chain of
+  the top starts or ends in T2.
+- ``make slice-coupling`` reads the slice as ``make top-coupling`` reads the
+  top, and ``make top-slice-coupling`` reads the top beside the slices' own
+  M5 and M6 wires. All three run in ``make signoff``.
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (slice-8, top-15)
+     - candidate 1.4 (slice-9, top-16)
+   * - slice verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - top verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL, 29 of 30 checks (slack: hold in shift at FF, -2.4 ps)
+   * - longest link hop (own)
+     - 510.7 um (``lnk_ready`` of slice 3 to its station)
+     - 382.0 um (the accept, link 7's FIFO to T1)
+   * - coupling bound, slice: setup / hold
+     - -14.2 / +7.8 ps (121 ends)
+     - +4.9 / +11.5 ps
+   * - coupling bound, top: setup / hold (func)
+     - -24.1 / +4.8 ps (3 link ends)
+     - +16.2 / +3.8 ps
+   * - slice setup / hold (sign-off)
+     - +5.708 / +12.1 ps
+     - +16.073 / +11.4 ps
+   * - top setup / hold (sign-off)
+     - +27.7 / +8.4 ps
+     - +30.8 / +0.25 ps (func), -2.4 ps (shift, FF)
+   * - flat setup at SS / hold at FF (own)
+     - +0.9 / +10.5 ps
+     - +11.9 / +9.1 ps
+   * - flat insertion (own)
+     - 639.4 ps
+     - 648.1 ps
+   * - top cells of its own / design
+     - 33,853 / 326,189
+     - 36,714 / 329,202
+   * - global-route overflow, top
+     - 1 track
+     - 0
+
 Release 1.3
 -----------
 

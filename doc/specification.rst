@@ -36,17 +36,19 @@ Levels and sizes
      - 34,000 of its own
      - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
 
-As placed at ``LANES`` = 4 (slice-7 and top-14, counted by ``make
-check-size`` without filler, tap, decap and edge cells), a slice holds 36,542
-cells, as planned, and the top 33,853 of its own: 16,238 logic cells, 7,442
-flip-flops, 416 clock-tree cells, 819 gates that repair rebuilt, 1,257 cells
-that the flow adds on purpose (the partial-sum repeaters, the scan trunks and
-36 kept port buffers among them) and 7,663 repair buffers. Of these, 1,399
-are hold buffers, 159 the shift mode's own hold buffers, 159 slew buffers,
-2,737 the ports' own and 3,209 those of timing-driven placement on the long
-spine wires. The top is 5,853 cells over the 28,000 first
-planned, and with eight slices the design holds 326,189 cells as placed,
-3.2% over the 316,000 first planned, and 260,086 at synthesis. Release 1.1
+As placed at ``LANES`` = 4 (slice-9 and top-16, counted by ``make
+check-size`` without filler, tap, decap and edge cells), a slice holds 36,561
+cells, as planned, and the top 36,714 of its own: 14,156 logic cells, 7,442
+flip-flops, 328 clock-tree cells, 3,633 gates that repair rebuilt, 1,258
+cells that the flow adds on purpose (the partial-sum repeaters, the scan
+trunks and the kept port buffers among them), 15 tie cells, one clock gate
+and 9,881 repair buffers. 5,405 buffers and inverters and 199 hold cells lie
+on hops between the link stages (``make top-check-link-hops-routed``), which
+since release 1.4 span the spine, and the top holds 1,584 hold buffers in
+all (``make top-buffer-census``) and 646 of the shift mode's own. The top is
+8,714 cells over the 28,000 first planned. With eight slices the design holds
+329,202 cells as placed, 4.2% over the 316,000 first planned, within the 5%
+(331,800) that we allow the design, and 260,086 at synthesis. Release 1.1
 placed 55,812 top cells, of which 15,226 hold and 7,811 slew buffers, which
 the run record *Top-13, repair buffers by cause* traces to the router's
 repairs.
@@ -73,18 +75,57 @@ cycle (section *Latency*).
 - T2, the splitter and codebook loader, stands about midway between T1 and
   the edge stations. Each link has a FIFO here, and a beat is accepted when
   every link that it carries a non-empty word for has room. The ready return
-  from T3 to the FIFO is registered, since no hop may be longer than about
-  300 um, and a credit scheme keeps one word a cycle on every link.
+  from T3 to the FIFO is registered, since no hop may be longer than the
+  limit below, and a credit scheme keeps one word a cycle on every link.
 - T3, the edge station of each link, sits at its slice's pins. Its outputs
   are flops, and it uses ``lnk_ready``, itself a flop in the slice, directly as
   its load enable. Re-registering ready there would leave three words in flight
   after the slice stops, one more than the slice's skid buffer holds.
 
-As built, the placer keeps every link's FIFO and edge station at the west
-end of the spine beside T1, so the hop from the edge station to the slice is
-up to 420 um long (slices 3 and 7) and driven through repeaters. Fencing the
-stations at the slice pins moved the repeaters to the FIFO-to-station hop
-and saved no cells (run record *Release 1.2 pass*).
+Longest hop
+~~~~~~~~~~~
+
+A hop of the link path runs from a launching flop, or a slice's
+``lnk_ready`` pin, to the next capturing flop or slice link pin: T1 to T2
+and the accept back to T1, T2 to T3 and the credit back to T2, T3 to the
+slice's link pins, and ``lnk_ready`` to T3. It is measured between the
+centres of its two ends as the Manhattan distance. No hop may be longer
+than 400 um.
+
+We give the wire at most half of the 820 ps stage, 410 ps at SS. The other
+half holds the uncertainty (25 ps), clock-to-output and setup (about 110 ps)
+and the logic at the hop's ends, the most being the accept return's: a
+FIFO's ``room`` flop, the accept decision, the enable fan-out to the 1,090
+stream input flops and their load multiplexers, about 280 ps at SS. A
+repeated spine wire takes about 0.65 ps/um at SS as routed and 0.96 ps/um
+with the extracted couplings doubled for crosstalk (top-15, link 3's edge
+station to slice 3: 307 ps over 469 um through seven inverters, and 145 ps
+more with the couplings doubled). 410 ps is therefore about 425 um, and we
+hold every hop to 400 um.
+
+The stream pins stand at the west end and the far stations' link pins 591 to
+625 um east of it, so the two hops between them take at least 312 um each
+along the spine, the requirements' "about 300 um". The spine's height and
+the width of T2 add to the Manhattan length, since every stream input flop
+reaches every FIFO through the broadcast words and the accept.
+
+As built
+~~~~~~~~
+
+From release 1.4 each stage is a region of the top's placement, found by
+query from the stream pins, the slices' link pins and the spine's outline
+(``flow/top/stations.tcl``). T1 spans the spine's height at its west end,
+behind a strip for the stream pins' own buffers. T2 spans the spine's height
+from 279 to 347 um, midway between T1's west end and the east end of the
+farthest station. Each T3 stands under its slice's link pins on the slice's
+side of the spine. A region holds its stage's flops and the gates that serve
+that stage alone, and the regions are taken out once the cells are placed.
+The longest hop is 382.0 um (the accept, from link 7's ``room`` flop to a
+skid flop of T1); T2 to the far stations takes up to 320.4 um and a station
+to its slice's pins up to 36.6 um (top-16,
+``make top-check-link-hops-routed``). Up to release 1.3 the placer kept the
+FIFOs and the stations beside T1, and the hop from a station to slice 3 was
+up to 510.7 um (run record *Release 1.4 pass*).
 
 A broadcast beat (eight ``CODEBOOK`` tags) is expanded at T2 onto all eight
 links, one vector a cycle, and ``s_axis_tready`` is low for the seven extra

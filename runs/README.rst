@@ -422,3 +422,48 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Release 1.3 pass*
+   * - top trials P1 to P15
+     - top
+     - placement only (P1, P5) to detailed route, link stages as regions and
+       the post-route repair's readings one step at a time (table in the
+       record)
+     - +6.3 to +37.0
+     - 0
+     - +2.1 to +10.5
+     - 0 to 6,965 tracks
+     - 0
+     - 163,109
+     - *Release 1.4 pass*
+   * - slice trials S1, S2
+     - slice
+     - detailed route, repair against the doubled couplings at margins 0
+       and 10 ps
+     - +2.7, +11.9
+     - 0
+     - +12.5, +11.9
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.4 pass*
+   * - slice-9 route
+     - slice
+     - slice-8's flow with its post-route repair read against the doubled
+       couplings, whole sign-off (PASS)
+     - +11.9
+     - 0
+     - +11.9
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.4 pass*
+   * - top-16 route
+     - top
+     - link stages along the data flow (trial P15's DEF), whole sign-off
+       (FAIL: hold in shift at FF, -2.4 ps on five ports)
+     - +27.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 163,109
+     - *Release 1.4 pass*

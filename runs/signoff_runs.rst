@@ -6,6 +6,123 @@ verdict line (times left out), the verdict, and the main figures. The full
 reports stay in the build folder. ``signoff.csv`` holds the main figures of
 both runs as ``signoff run --record`` wrote them.
 
+Slice, run slice-9
+------------------
+
+``signoff run signoff/wdec_slice.toml -j 4 --record``, by ``make signoff`` in
+a clean clone of commit ``a152e1b`` with the locked limits beside it, on the
+routed slice-9 (slice-8's flow with its post-route repair read against the
+doubled couplings)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures: setup slack +16.073 ps (func, SS; slice-8 +5.708), from a lane
+decoder's bit buffer into a reorder entry, hold slack +11.4 ps (FF; slice-8
++12.1), power 53.782 mW (the SRAMs' share an estimate), static IR 0.378%
+(2.649 mV) fed at the top's via-stack positions, an estimate since the SRAMs
+have typical-only timing views. Mutants: 28 of 30 caught and 19 of 20 in
+control logic.
+
+Top, run top-16
+---------------
+
+``signoff run signoff/wdec_top.toml -j 9 --record``, by ``make signoff`` in
+the same clone, on the routed top-16 with slice-9 as its macro::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        47 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wdec_top (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, faults, record
+
+The one failing item::
+
+    hold/shift/FF  -0.002401 ns (at least 0), wt4_credit to u_slice_4/wt_credit; 5 of 14864 endpoints miss, by 0.005244 ns in all
+
+The five are ``wt4_credit`` and ``wt0_credit`` into slices 4 and 0 (-2.4
+and -2.2 ps) and ``s_axis_tdata[101]``, ``[204]`` and ``[412]`` (-0.3 to
+-0.2 ps), each already buffered at its endpoint by the flow's shift hold
+round. Figures: setup slack +30.8 ps (func, SS; top-15 +27.7), hold slack
++0.25 ps in func at FF and -2.4 ps in shift at FF (top-15 +8.4 ps), power
+451.9 mW, static IR 1.15% on VDD, 1.80% on VSS and 0.43% on VDD_PLL,
+36,714 cells placed, core-clock port registers within 10.3 ps of their
+mean at SS (chain 32 now starts at ``u_link_5.u_station.spare_data[1][62]``),
+mutants 29 of 30 and 20 of 20 in control logic. The drc check ran on 336 of
+the die's 1680 windows and set aside 151,486 markers in 16 rules that stock
+blocks break too. ``make signoff`` stopped at this verdict, so the own
+checks and the coupling readings were run afterwards in the same
+clone, on the same layouts; the views and the drop with the slices' current
+at their stacks were not run for top-16.
+
+Earlier runs
+------------
+
+The runs of release 1.3 and before follow as recorded then.
+
 Slice, run slice-8
 ------------------
 
@@ -106,11 +223,6 @@ and the PLL by their views), cell area 5,238.6 um2 of the top's own cells,
 in control logic. The drc check ran on 336 of the die's 1680 windows and
 set aside 151,929 markers in 16 rules that stock blocks break too; no
 M4.W.3 marker is left.
-
-Earlier runs
-------------
-
-The runs of releases 1.2, 1.1 and 1.0, and before, follow as recorded then.
 
 Slice, run slice-7
 ------------------

@@ -11,27 +11,35 @@ and the clocking team's PLL. The design holds 48 SRAMs.
 
 ![routed top](runs/pictures/top_routed.png)
 
-Both levels are **signed off**: `signoff run signoff/wdec_slice.toml` says
-SIGNOFF PASS on the routed slice-8 (29 checks, both modes, SS, TT and FF),
-and `signoff run signoff/wdec_top.toml` says SIGNOFF PASS on the top laid out
-on those slices, run top-15 (30 checks, among them slack in both modes at
-every corner, drc, ir, clocks, electrical, crossings, lvs, routing,
-equivalence, gate-level simulation, coverage, mutants and levels).
-`signoff/pending` holds only the project's own rows on global-route
-overflow.
+The slice is **signed off** at these sources: `signoff run
+signoff/wdec_slice.toml` says SIGNOFF PASS on the routed slice-9 (29 checks,
+both modes, SS, TT and FF). The top is **not signed off** at these sources:
+`signoff run signoff/wdec_top.toml` says SIGNOFF FAIL on run top-16, 29 of
+30 checks passed and one item of the slack check failed, hold in shift at FF
+by 2.4 ps on five ports (`wt4_credit` and `wt0_credit` into slices 4 and 0,
+and three stream data ports), listed in `signoff/pending` with its cause.
+Release 1.3 (commit `daec042`, runs slice-8 and top-15) is the last state in
+which both levels are signed off, and it still builds.
 
-**Release 1.3** is this state (release note: [doc/release.rst](doc/release.rst)).
-`make signoff` built and judged both levels in a clean clone of commit
-`daec042`. Later commits change only documents, records and the figures
-file. The figures below come from those runs, slice-8 and top-15, recorded
-in [runs/](runs/README.rst) and [runs/signoff.csv](runs/signoff.csv), and
-from the own checks on the same layouts. Release 1.3 draws an M4 bar of the
-slice's own at each of its 2004 supply vias onto the SRAMs' pins, whose
-enclosures alone the top's drc had read as rule M4.W.3, and changes nothing
-else (metal only; see [runs/release_1_3.rst](runs/release_1_3.rst)). It
-also records the top's exposure to coupling. Releases 1.2 (commit
-`b4d25ea`, runs slice-7 and top-14), 1.1 (commit `87f02aa`, runs slice-6 and
-top-13) and 1.0 (commit `9a094d7`, runs slice-5 and top-12) still build.
+The sources at commit `a152e1b` are the candidate for **release 1.4**, which
+is not marked (note: [doc/release.rst](doc/release.rst)). `make signoff`
+built and judged both levels in a clean clone of that commit and stopped at
+the top's verdict; the own checks and the coupling readings were run
+afterwards in the same clone on the same layouts. Later commits change only
+documents, records, pictures, the pending list and the figures file. The
+figures below come from those runs, slice-9 and top-16, recorded in
+[runs/](runs/README.rst) and [runs/signoff.csv](runs/signoff.csv). These
+sources place the spine's link stages along the data flow, as the
+specification plans them: the stream input (T1) at the west end, the
+splitter with the links' FIFOs (T2) midway to the farthest slice and each
+link's edge station (T3) at its slice's pins, so that no hop of the link
+path is longer than the specification's 400 um (382.0 um, where the
+stations' hop into slices 3 and 7 was 510.7 um). They read coupling on both
+levels and between them, and both levels' post-route repairs now leave room
+for it (see [runs/release_1_4.rst](runs/release_1_4.rst)). No RTL changed.
+Releases 1.3 (commit `daec042`), 1.2 (commit `b4d25ea`, runs slice-7 and
+top-14), 1.1 (commit `87f02aa`, runs slice-6 and top-13) and 1.0 (commit
+`9a094d7`, runs slice-5 and top-12) still build.
 
 The RTL is frozen at commit `7da1f0d` (see the specification, section
 *RTL freeze*, for the die areas that the outline gives).
@@ -40,27 +48,29 @@ The RTL is frozen at commit `7da1f0d` (see the specification, section
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +5.7 ps (sign-off); top +27.7 ps (sign-off, slices by their views); flat across both levels +0.9 ps, inside a slice (own script) | slice-8, top-15 |
-| hold, every corner and mode | >= 0 | slice +12.1 ps (sign-off); top +8.4 ps (sign-off); flat at FF +10.5 ps in func and in shift, +32.4 ps at SS (own script) | slice-8, top-15 |
+| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +16.1 ps (sign-off); top +30.8 ps (sign-off, slices by their views); flat across both levels +11.9 ps (own script) | slice-9, top-16 |
+| hold, every corner and mode | >= 0 | slice +11.4 ps (sign-off); top +0.25 ps in func and **-2.4 ps in shift** at FF (sign-off, open); flat at FF +10.3 ps in func and +9.1 ps in shift, +22.6 ps at SS (own script) | slice-9, top-16 |
 | weights per lane per cycle, uniform random indices | >= 7 | 7.482 (slice bench), 7.411 (top bench, lowest slice) | bench `+test=workload` |
 | latency, stream to weights at the top edge | <= 16 cycles | 15 | bench `+test=latency` |
-| partial sums, pin to pin | 180 ps | 113.8 ps at SS, 76.8 ps at FF, flat (own script) | top-15 |
-| insertion, PLL output to any core flop | <= 650 ps | 639.4 ps at SS, flat (own script) | top-15 |
-| port registers of one interface | within 5% of the period (41 ps) of their mean | 28.3 ps worst at SS (stream), 32.2 ps worst at FF (`wt2`), both held, flat (own script); slice (sign-off) port skew 22.3 ps | top-15, slice-8 |
-| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -11.9 / -11.6 ps, mac_clk_south +21.1 / +32.8 ps, mac_clk_north -9.1 / +13.7 ps at SS / FF, flat (own script) | top-15 |
-| slice utilization | 60% | 60.0% routed (own script; sign-off 59.96%) | slice-8 |
-| SLVT share | <= 35% of cells | slice 20.0%, top 10.0% (own script) | slice-8, top-15 |
-| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-8 |
-| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-15 |
-| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-15, slice-8 |
-| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-15 |
-| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-15 |
-| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-15 |
-| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-8, top-15 |
-| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-8, top-15 |
-| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,542 a slice and 33,853 top as placed, 326,189 with eight slices (3.2% over 316,000); 29,435 and 24,614 at synthesis (own script). Release 1.1 placed 55,812 top cells, 348,148 in all | slice-8, top-15 |
+| longest hop of the link path | 400 um (specification, section *Spine*; the requirements' about 300 um along the spine) | 382.0 um routed, 382.1 um placed (own script); 510.7 um in release 1.3 | top-16 |
+| coupling bound: couplings doubled for setup at SS, left out for hold at FF | every endpoint >= 0 (own reading) | slice +4.9 / +11.5 ps; top +16.2 / +3.8 ps (func), +59.2 / +1.4 ps (shift) | slice-9, top-16 |
+| partial sums, pin to pin | 180 ps | 113.6 ps at SS, 76.7 ps at FF, flat (own script) | top-16 |
+| insertion, PLL output to any core flop | <= 650 ps | 648.1 ps at SS, flat (own script) | top-16 |
+| port registers of one interface | within 5% of the period (41 ps) of their mean | 35.6 ps worst at SS (`wt4`), 29.6 ps worst at FF (`wt3`), flat (own script); every core-clock port register, chain ends among them, within 41 ps (sign-off) | top-16, slice-9 |
+| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -6.9 / -8.7 ps, mac_clk_south -18.0 / +1.2 ps, mac_clk_north -11.6 / -8.2 ps at SS / FF, flat (own script) | top-16 |
+| slice utilization | 60% | 59.9% routed (own script) | slice-9 |
+| SLVT share | <= 35% of cells | slice 20.2%, top 10.9% (own script) | slice-9, top-16 |
+| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.649 mV, sign-off; estimate: typical-only SRAM timing) | slice-9 |
+| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-16 |
+| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-16, slice-9 |
+| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-16 |
+| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-16 |
+| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-16 |
+| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-9, top-16 |
+| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-9, top-16 |
+| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,561 a slice and 36,714 top as placed (5,405 repeaters and 199 hold cells of the top on link hops), 329,202 with eight slices (4.2% over 316,000); 29,435 and 24,614 at synthesis (own script) | slice-9, top-16 |
 | SRAMs | 48 | 48 | |
-| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-8, top-15 |
+| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-9, top-16 |
 
 ## What is closed and what is open
 
@@ -75,19 +85,22 @@ Closed:
   its reason, one row each in
   [runs/survivors_slice.rst](runs/survivors_slice.rst) and
   [runs/survivors_top.rst](runs/survivors_top.rst). Draw 1 in the release
-  1.3 runs, as in release 1.2: slice 28 of 30 and 19 of 20 in control
-  logic, top 29 of 30 and 20 of 20 (19 of 20 in release 1.1). The proofs use the open prover, for
+  1.4 runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and 20 of 20. The proofs use the open prover, for
   reasons that the survivor records give.
-- Slice: laid out to GDS, **SIGNOFF PASS** (slice-8: slice-7's layout with
-  an M4 bar of its own at each SRAM supply via, shown to differ in that
-  metal alone by `make check-metal-only`).
-- Top: floorplan, placement, designed clock trunk, forwarded clocks built
-  against their interfaces, routing with no router violation, a post-route
-  repair that balances the top's registers with the slices' and repairs
-  setup, hold and shift hold, GDS, and a whole sign-off run, **SIGNOFF
-  PASS** (top-15). Its drc read no marker outside the rules that stock
-  blocks break, in the release run's windows and in two more draws
-  (`--seed` 2 and 3).
+- Slice: laid out to GDS, **SIGNOFF PASS** (slice-9: its post-route repair
+  now reads the extraction with the couplings doubled for setup, which
+  took its sign-off setup slack from +5.7 to +16.1 ps).
+- Top: floorplan, placement with the link stages along the data flow,
+  designed clock trunk, forwarded clocks built against their interfaces,
+  routing with no router violation and no global-route overflow, a
+  post-route repair that balances the top's registers with the slices' and
+  repairs setup (with the couplings doubled), hold (plainly and with them
+  left out) and shift hold, GDS, and a whole sign-off run, which passes
+  29 of its 30 checks (top-16; the hold miss in shift is open, below).
+- Link hops: every register-to-register hop of the link path within the
+  specification's 400 um (section *Spine*, *Longest hop*), 382.0 um at most
+  on the routed top (`make top-check-link-hops`, placed in CI with a damaged
+  case that must fail, routed in the own checks).
 - The top's repair buffers, traced to their causes in
   [runs/top_13_buffers.rst](runs/top_13_buffers.rst): the router's noise
   cures, which no limit asks for, are off for the top; hold is repaired from
@@ -109,37 +122,54 @@ Closed:
   clock insertion, port spread and forwarded clocks, flat timing in both
   modes at SS and FF, the PLL's halo, rail and clock load, the SRAM supply
   vias, the kit's deck on the slice's M4, V4 and M5 over the SRAMs (no
-  marker), and the cell count.
+  marker), the link hops, and the cell count.
 - Hand-off views of both levels by `make views`: GDS, LEF, Liberty at SS, TT
   and FF, netlist, SPEF per corner and SDC per mode. The SDC names each port
   budget's reference register, and `make views` reads each SDC alone on the
   views' netlist and parasitics and compares every port group's worst setup
   and hold slack with the project's constraints (0.00 ps apart on top-15
-  and slice-8, within 1 ps required); it fails on the SDC that release 1.0
-  wrote.
+  and slice-8, within 1 ps required; not run on top-16); it fails on the SDC
+  that release 1.0 wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
-  14 minutes (a clean-clone run of commit `daec042` with an empty HOME,
-  beside the end of the release run).
+  21 minutes (a clean-clone run of commit `a152e1b` with an empty HOME,
+  beside the release run).
 
-Open (the overflow rows stand in [signoff/pending](signoff/pending) with
-their figures, the others here and in the records):
+Open (the top's hold miss and the slice's overflow rows stand in
+[signoff/pending](signoff/pending) with their figures, the others here and in
+the records):
+- Top sign-off: hold in shift at FF misses by 2.4 ps on `wt4_credit` and
+  2.2 ps on `wt0_credit` (ports into the latest slices, 4 and 0) and by
+  0.2 to 0.3 ps on three stream data ports, each already buffered at its
+  endpoint by the flow's shift hold round; hold in func at FF passes by
+  0.25 ps. The flow's own one-corner reading of `wt4_credit` on the same
+  layout gives +13.7 ps; the sign-off takes another reference register for
+  the port budget and its own extraction, and no reading follows the
+  round's 646 buffers. The next step is a shift hold round that reads as
+  the sign-off does, one corner at a time, with a margin that covers the
+  difference, and a check after it.
 - Global routing leaves 12 tracks over the adjusted capacity in the slice (2
-  after the repairs at global route) and 1 in the top (at another edge than
-  in release 1.1), all on edges with free tracks; detailed routing ends with
-  no violation at both levels.
+  after the repairs at global route), all on edges with free tracks;
+  detailed routing ends with no violation. The top's global route now ends
+  with none.
 - Coupling. The sign-off counts coupling capacitance as grounded load and
-  no crosstalk delay, and the top's flow runs without the router's noise
-  cures. With the extraction's couplings doubled, three link bits into
-  slices 3 and 7 miss setup by up to 24.1 ps (top-15, `make top-coupling`);
-  every other endpoint meets, and hold keeps +4.8 ps (func) and +2.7 ps
-  (shift) with the couplings left out. The router's own crosstalk terms fail
-  the top in every group (-344.4 ps setup, -109.8 ps hold), on delays that
-  the extraction does not bear out. Cures on the links alone made them
-  worse, cures everywhere cost 10,009 cells and break the cell bound, and
-  spaced links overflowed global routing (trials in
-  [runs/release_1_3.rst](runs/release_1_3.rst); integration notes, section
-  *Coupling*).
+  no crosstalk delay. Both levels now meet a bound from their own
+  extraction, the couplings doubled for setup and left out for hold (slice
+  +4.9 / +11.5 ps, top +16.2 / +1.4 ps), and the slices' own wires under the
+  top cost the top at most 13.1 ps (`make top-slice-coupling`). An
+  extraction that lists couplings across layers, which the flow's
+  extraction takes to ground, fails the top by 82.8 ps of setup when those
+  are doubled too, on the stream input's 380 um hops into the FIFOs, and
+  the router's own crosstalk terms fail it in every group (integration
+  notes, section *Coupling*; [runs/release_1_4.rst](runs/release_1_4.rst)).
+- The top holds 36,714 cells of its own, 2,861 more than release 1.3 and
+  8,714 over the first plan's 28,000: the link path's 5,405 repeaters, now
+  that its stages span the spine, the ports' buffers, the partial-sum
+  repeaters, 1,584 hold buffers and 646 of the shift mode's own. The
+  design's 329,202 cells stay within 5% of the 316,000 planned.
+- The top's register tree runs 21.7 ps ahead of the slices' at SS; the
+  insertion limit (648.1 of 650 ps flat) leaves no room for another delay
+  buffer, and the tree was not rebalanced otherwise.
 - Mutant survivors that no short test reaches or that are argued to change
   no output without a finished proof, listed with their reasons in the
   survivor records (among them one control survivor of the top's `--seed 1`
@@ -152,15 +182,6 @@ their figures, the others here and in the records):
   leaves there (specification, section *Latency*). At six lanes, which the
   sizing parameter's range accepts, it would be 17, over the limit; the
   specification says so, and no RTL change was made.
-- The top holds 33,853 cells of its own, 5,853 over the plan's 28,000: the
-  ports' buffers, placement's buffers on the long spine wires, the
-  partial-sum repeaters and 1,399 hold buffers that the clock's skew at FF
-  (the top's register tree is wire-bound, the slices' trees cell-bound) and
-  the stream budgets' derates ask for. The top's register tree is
-  wire-bound where the slices' trees are cell-bound, which leaves the
-  slices' registers up to 28 ps early at FF. The links' edge stations stand
-  at the west end of the spine, not at the slice pins as the specification
-  plans; fencing them there saved no cells (trial H).
 
 ## Building and testing
 
@@ -177,12 +198,14 @@ placement, grid, routing and rebuilt checks on each final layout, equivalence
 of each final netlist with the RTL, the project's own checks (`make
 own-checks`), and the slice's hand-off constraint check with its damaged
 case (`make views-check-slice views-check-slice-damaged`). Each job runs at its own pinned thread count and writes its log
-to `build/ci/`; a clean clone of commit `daec042` took 14 minutes.
+to `build/ci/`; a clean clone of commit `a152e1b` took 21 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
-(both with `--record`), and then the own checks, the top's coupling readings
-(`make top-coupling`, into `build/top/coupling/`), the top's drop with the
+(both with `--record`), and then the own checks, both levels' coupling
+readings (`make slice-coupling` and `make top-coupling`, into
+`build/slice/coupling/` and `build/top/coupling/`), the top's reading beside
+the slices' wires (`make top-slice-coupling`), the top's drop with the
 slices' current at their stacks (`make check-ir-spread`, and its damaged-grid
 run, which must fail), the hand-off views with their constraint check
 (`make views`, into `build/views/`) and the check's damaged cases, which must
