@@ -26,11 +26,11 @@ CHECK_SRAM_MODELS := views/sram/fakeram7_128x64.sv views/sram/fakeram7_256x32.sv
 # Each check reads the final layout of its level. Another stage is given on
 # make's command line, for example CHECK_TOP_DEF=build/top/placed.def.
 CHECK_SLICE_DEF ?= build/slice/final.def
-CHECK_SLICE_SPEF ?= build/slice/results/asap7/wdec_slice/base/6_final.spef
+CHECK_SLICE_SPEF ?= build/slice/final.spef
 CHECK_SLICE_LEF ?= build/slice/views/wdec_slice.lef
 CHECK_SLICE_GDS ?= build/slice/final.gds
 CHECK_TOP_DEF ?= build/top/final.def
-CHECK_TOP_SPEF ?= build/top/results/asap7/wdec_top/base/6_final.spef
+CHECK_TOP_SPEF ?= build/top/final.spef
 CHECK_PLL_LEF := views/pll/npu_pll.lef
 CHECK_PLL_LIB := views/pll/npu_pll_ss.lib
 CHECK_SLICE_NETLIST := $(CHECK_BUILD)/netlists/wdec_slice.v

@@ -17,7 +17,7 @@ INTEGRATION_SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
 
 # DESIGN
 INTEGRATION_TOP_DEF ?= $(INTEGRATION_PROJECT)/build/top/final.def
-INTEGRATION_TOP_SPEF ?= $(INTEGRATION_PROJECT)/build/top/results/asap7/wdec_top/base/6_final.spef
+INTEGRATION_TOP_SPEF ?= $(INTEGRATION_PROJECT)/build/top/final.spef
 INTEGRATION_TOP_NETLIST ?= $(INTEGRATION_PROJECT)/build/synth/wdec_top/synth.v
 INTEGRATION_SLICE_DEF ?= $(INTEGRATION_PROJECT)/build/slice/final.def
 INTEGRATION_SLICE_NETLIST ?= $(INTEGRATION_PROJECT)/build/synth/wdec_slice/synth.v

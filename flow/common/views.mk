@@ -88,7 +88,7 @@ $(VIEWS_SLICE)/wdec_slice.v: $(SLICE_STAMPS)/final.done $(VIEWS_COMMON_DIR)/view
 
 $(VIEWS_SLICE)/wdec_slice_%.spef: $(SLICE_STAMPS)/final.done $(VIEWS_COMMON_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call views_slice_session,$*)
+	$(call views_slice_session,$*,VIEWS_FINAL_SPEF=$(SLICE_WORK)/final.spef)
 
 $(VIEWS_SLICE)/wdec_slice_%.sdc: $(SLICE_STAMPS)/final.done $(VIEWS_COMMON_DIR)/views.tcl $(VIEWS_PROJECT)/constraints/slice/%.sdc \
   $(VIEWS_SLICE)/wdec_slice.v $(VIEWS_SLICE)/wdec_slice_slow.spef $(VIEWS_SLICE)/wdec_slice_fast.spef
@@ -126,7 +126,8 @@ $(VIEWS_TOP)/wdec_top.v: $(TOP_STAMPS)/final.done $(VIEWS_COMMON_DIR)/views.tcl
 
 $(VIEWS_TOP)/wdec_top_%.spef: $(TOP_STAMPS)/final.done $(VIEWS_COMMON_DIR)/views.tcl
 	@mkdir -p $(@D)
-	$(call views_top_session,$(VIEWS_COMMON_DIR)/views.tcl,views_$*,VIEWS_TASK=$* VIEWS_FOLDER=$(@D))
+	$(call views_top_session,$(VIEWS_COMMON_DIR)/views.tcl,views_$*,VIEWS_TASK=$* VIEWS_FOLDER=$(@D) \
+	  VIEWS_FINAL_SPEF=$(TOP_WORK)/final.spef)
 
 # One session a corner: with several corners loaded, every view would get the
 # slow corner's clock to output.

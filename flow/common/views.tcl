@@ -57,11 +57,10 @@ if {$task eq "sdc"} {
   utl::info FLW 987 "Wrote the netlist of $::env(DESIGN_NAME) to $output.v."
 } else {
   # PARASITICS OF ONE CORNER
-  # The kit has one set of extraction rules, so every corner gets the same
-  # model of it and the files are equal.
-  read_db $::env(RESULTS_DIR)/6_final.odb
-  define_process_corner -ext_model_index 0 $task
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef ${output}_$task.spef
+  # OpenROAD's extraction of the final DEF, which the final stage wrote
+  # (flow/common/extract.tcl), as the sign-off's timing extracts the layout.
+  # The kit has one set of extraction rules, so every corner's file is the
+  # same.
+  file copy -force $::env(VIEWS_FINAL_SPEF) ${output}_$task.spef
   utl::info FLW 986 "Wrote the $task parasitics to ${output}_$task.spef."
 }

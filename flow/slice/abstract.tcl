@@ -189,7 +189,11 @@ if {$corner eq "lef"} {
   close $view_sdc
   read_sdc $view_sdc_name
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  # The final layout's view reads OpenROAD's extraction (final.spef, from
+  # the final stage), as the sign-off's timing of the slice does.
+  if {[info exists ::env(SLICE_VIEW_SPEF)]} {
+    read_spef $::env(SLICE_VIEW_SPEF)
+  } elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     read_spef $::env(RESULTS_DIR)/$stage.spef
   } elseif {[string index $stage 0] >= 3} {
     estimate_parasitics -placement

@@ -112,10 +112,23 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/cts.done $(SLICE_STAMPS)/route.input
 	  $(call slice_report,5_route,slow) && $(call slice_report,5_route,fast); fi
 	touch $@
 
+# The final layout is extracted by OpenROAD from its DEF
+# (flow/common/extract.tcl), as the sign-off's timing extracts it, into
+# final.spef, which the timing views and the flat checks read.
+SLICE_PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+SLICE_EXTRACT_LEFS = $(SLICE_PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(SLICE_PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_128x64 fakeram7_256x32,$(SLICE_PLATFORM_LEF)/$(sram).lef)
+
 $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done $(SLICE_STAMPS)/final.inputs
 	$(SLICE_ORFS) do-finish do-gds
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_WORK)/final.def
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_WORK)/final.gds
+	EXTRACT_UNITS_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+	  EXTRACT_LEFS="$(SLICE_EXTRACT_LEFS)" EXTRACT_DEF=$(SLICE_WORK)/final.def EXTRACT_SPEF=$(SLICE_WORK)/final.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 $(SLICE_COMMON_DIR)/extract.tcl \
+	  > $(SLICE_WORK)/logs/asap7/wdec_slice/base/6_final_extract.log 2>&1
 	touch $@
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture
@@ -138,7 +151,8 @@ $(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/$(slice_stage_$(SLICE_VIEW_STAGE)).d
 	mkdir -p $(SLICE_VIEWS)
 	for corner in lef slow fast typical; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) || exit 1; \
+	    SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(SLICE_VIEWS) \
+	    $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),SLICE_VIEW_SPEF=$(SLICE_WORK)/final.spef) || exit 1; \
 	done
 	echo "$(SLICE_VIEW_STAGE)" > $(SLICE_VIEWS)/STAGE
 	touch $@

@@ -37,8 +37,9 @@ TOP_INPUTS_floorplan = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_STACK_G
 TOP_INPUTS_place = $(addprefix $(TOP_FLOW_DIR)/,repeaters.tcl stations.tcl scan_stitch.tcl finish_place.tcl)
 TOP_INPUTS_cts = $(addprefix $(TOP_FLOW_DIR)/,cts_setup.tcl cts_repair.tcl report.tcl)
 TOP_INPUTS_route = $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/grt_setup.tcl $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/shift_hold.tcl \
+  $(TOP_FLOW_DIR)/routed_def.tcl $(TOP_FLOW_DIR)/report.tcl $(TOP_COMMON_DIR)/extract.tcl \
   $(TOP_PROJECT)/constraints/top/shift.sdc
-TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS)
+TOP_INPUTS_final = $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_SLICE_GDS) $(TOP_COMMON_DIR)/extract.tcl
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
@@ -80,31 +81,60 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.inputs
 	$(call top_report,4_cts,fast)
 	touch $@
 
+# ROUTED EXTRACTION
+# The routed top is extracted by OpenROAD from its DEF (flow/common/
+# extract.tcl), as the sign-off's timing extracts it, before each pair of
+# reports; the repairs read that extraction.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/wdec_top/base
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/wdec_top/base
+TOP_UNITS_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+top_routed_reports = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/routed_def.tcl RUN_LOG_NAME_STEM=5_route_def && \
+  EXTRACT_UNITS_LIB=$(TOP_UNITS_LIB) EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(TOP_RESULTS)/5_route.def \
+  EXTRACT_SPEF=$(TOP_OBJECTS)/5_route.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  openroad -no_init -no_splash -exit -threads 1 $(TOP_COMMON_DIR)/extract.tcl > $(TOP_LOGS)/5_route_extract.log 2>&1 && \
+  $(call top_report,5_route,slow) && $(call top_report,5_route,fast)
+
+# A repair's database, if it wrote one, becomes the routed stage.
+top_take_eco = if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
+  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
+  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \
+  $(top_routed_reports) && rm $(TOP_RESULTS)/5_4_eco.odb; fi
+
+# SHIFT HOLD ROUNDS
+# The shift-mode hold list is read (shift_hold.tcl) and repaired (eco.tcl)
+# in up to three rounds, until no endpoint is under its margin; a fourth
+# reading only tells what is left.
+TOP_SHIFT_ROUNDS := 3
+
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.inputs
-	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_WORK)/reports/asap7/wdec_top/base/5_4_eco_drc.rpt
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_WORK)/reports/asap7/wdec_top/base/5_4_eco_drc.rpt $(TOP_WORK)/shift_hold_*.txt
 	$(TOP_ORFS) do-route
-	$(call top_report,5_route,slow)
-	$(call top_report,5_route,fast)
+	$(top_routed_reports)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
-	  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \
-	  $(call top_report,5_route,slow) && $(call top_report,5_route,fast); fi
-	rm -f $(TOP_RESULTS)/5_4_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=5_5_shift_hold \
-	  TOP_SHIFT_HOLD=$(TOP_WORK)/shift_hold.txt
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
-	  TOP_SHIFT_HOLD=$(TOP_WORK)/shift_hold.txt
-	if [ -f $(TOP_RESULTS)/5_4_eco.odb ]; then \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb && \
-	  cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc && \
-	  $(call top_report,5_route,slow) && $(call top_report,5_route,fast); fi
+	$(top_take_eco)
+	round=1; while :; do \
+	  list=$(TOP_WORK)/shift_hold_$$round.txt; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=5_5_shift_hold_$$round \
+	    TOP_SHIFT_HOLD=$$list || exit 1; \
+	  if [ ! -s $$list ]; then echo "Shift hold: no endpoint under the margin after round $$((round - 1))."; break; fi; \
+	  if [ $$round -gt $(TOP_SHIFT_ROUNDS) ]; then \
+	    echo "Shift hold: $$(wc -l < $$list) endpoints under the margin after $(TOP_SHIFT_ROUNDS) rounds ($$list)."; break; fi; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift_$$round \
+	    TOP_SHIFT_HOLD=$$list || exit 1; \
+	  $(top_take_eco) || exit 1; \
+	  round=$$((round + 1)); \
+	done
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.inputs
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	EXTRACT_UNITS_LIB=$(TOP_UNITS_LIB) EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(TOP_WORK)/final.def \
+	  EXTRACT_SPEF=$(TOP_WORK)/final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  openroad -no_init -no_splash -exit -threads 1 $(TOP_COMMON_DIR)/extract.tcl > $(TOP_LOGS)/6_final_extract.log 2>&1
 	touch $@
 
 .PHONY: top-floorplan top-place top-cts top-route top-final top-picture

@@ -29,13 +29,18 @@ if {[string index $stage 0] >= 4} {
 }
 
 # PARASITICS
-# Placed stages are estimated, routed ones extracted. With the tree built,
-# the constraints' port budgets propagate the clocks themselves.
+# Placed stages are estimated. A routed stage reads OpenROAD's extraction of
+# its DEF (flow/common/extract.tcl), written just before the reports, and
+# leaves a copy under the corner's name for the repairs that follow. With
+# the tree built, the constraints' port budgets propagate the clocks
+# themselves.
 if {[string index $stage 0] >= 5} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
-  read_spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
+  set spef $::env(OBJECTS_DIR)/${stage}.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$stage.odb]} {
+    utl::error FLW 996 "No extraction of $stage newer than its database: $spef"
+  }
+  file copy -force $spef $::env(OBJECTS_DIR)/${stage}_$corner.spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

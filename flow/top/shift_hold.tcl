@@ -1,17 +1,21 @@
 # SHIFT HOLD ENDPOINTS
-# The routed top timed in shift at both corners, on the extraction of the
-# route reports. Every endpoint whose hold slack is under the margin is
-# written with its slack to TOP_SHIFT_HOLD, for the post-route repair, which
-# works in the functional mode and so never sees these checks itself. The
-# margin covers the sign-off's own extraction, which read the stream inputs'
-# hold in shift 4.5 ps worse than this session (-1.0 against +3.5 ps, top-10).
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# The routed top timed in shift at the fast corner alone, as the sign-off
+# reads it, on OpenROAD's extraction of the routed DEF. Every endpoint whose
+# hold slack is under the margin is written with its slack to
+# TOP_SHIFT_HOLD, for the post-route repair, which works in the functional
+# mode and so never sees these checks itself. The list is read again after
+# each repair (flow.mk). On the router's own extraction, such a reading put
+# u_slice_4/wt_credit at +13.6 ps after its buffer, where the sign-off read
+# -2.4 ps (top-16): the slice clock taps' wires had 7% less capacitance, the
+# slice's clock pin came 20 ps earlier, and the port budget took another
+# reference register. On the sign-off's extraction, a session like this one
+# reads -2.2 ps there.
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty $lib
+}
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_$corner.spef
-}
+read_spef $::env(OBJECTS_DIR)/5_route_fast.spef
 
 # The constraints follow the parasitics, as in eco.tcl, so that each port
 # budget's reference register is chosen on the routed clock.
@@ -20,11 +24,13 @@ read_sdc [file join [file dirname $::env(TOP_SDC_FILE)] shift.sdc]
 set_propagated_clock [all_clocks]
 
 # Hold is read plainly and with the couplings left out, as in eco.tcl, and
-# each endpoint is written once with the lower of its two slacks.
-set margin 10.0
+# each endpoint is written once with the lower of its two slacks. The
+# margin is for the sign-off's small differences from this session (0.2 ps
+# on the pin above).
+set margin 5.0
 set found [dict create]
 foreach factor {1 0} {
-  read_spef -corner fast -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_fast.spef
+  read_spef -coupling_reduction_factor $factor $::env(OBJECTS_DIR)/5_route_fast.spef
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path_end endpoint]
     if {[sta::Pin_is_top_level_port $pin]} {
