@@ -74,7 +74,14 @@ set pins_before [pins $block]
 # slice trunk about as estimated, so the routed slices' registers see the
 # clock after the top's, and each weight bus's registers spread over more
 # than 5% of the period. Whole delay buffers go ahead of the top's register
-# tree, as cts_repair.tcl put them, until the means are within half a buffer.
+# tree, as cts_repair.tcl put them, as long as the top's registers stay
+# ahead of the slices' at SS. At FF the slices next to the trunk's root,
+# whose clock is delayed by pad cells rather than wire, see the clock
+# earlier against the top's registers than at SS, and each weight bus's
+# valid gate takes a top register (a copy of the core reset): with the top's
+# registers 7.4 ps after the slices' at SS, wt3's and wt7's port registers
+# spread by 42.5 ps at FF (top-17, OpenROAD's extraction), and with them
+# 21.7 ps ahead, wt0's spread by 35.4 ps at SS (top-16).
 set view [open $::env(TOP_SLICE_SLOW_LIB)]
 set view_text [read $view]
 close $view
@@ -121,15 +128,20 @@ foreach name $delays {
     set first $name
   }
 }
-set balance [expr {$first ne "" && $slice_mean - $top_mean > 10.0}]
+set balance [expr {$first ne ""}]
 
 # No buffer goes in that would take the latest top register past the
-# insertion limit less 10 ps, which the flat clock check holds. Each buffer
-# is taken to add what the first one of the chain adds.
+# insertion limit less 10 ps, which the flat clock check holds, or the top's
+# registers past the slices'. Each buffer is taken to add what the first one
+# of the chain adds.
 set insertion_room [expr {$::env(TOP_INSERTION_LIMIT) - 10.0}]
 if {$balance} {
   set buffer_step [expr {[get_property [get_pins $first/Y] arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
-  if {$top_latest + $buffer_step > $insertion_room} {
+  if {$slice_mean - $top_mean < $buffer_step} {
+    utl::info FLW 979 [format "No delay buffer: the top's registers lead the slices' by %.1f ps, a buffer adds %.1f ps." \
+      [expr {$slice_mean - $top_mean}] $buffer_step]
+    set balance 0
+  } elseif {$top_latest + $buffer_step > $insertion_room} {
     utl::info FLW 978 [format "No delay buffer: the latest top register at %.1f ps would pass %.1f ps." $top_latest $insertion_room]
     set balance 0
   }
@@ -183,8 +195,8 @@ if {$setup >= 0 && $hold >= 0 && $hold_bare >= 0 && !$balance && [llength $shift
 # +5.2 ps here, -4.9 ps in the coupling reading, on one trial layout).
 remove_fillers
 global_route -start_incremental
-# One buffer at a time, until the gap is under half of what the last one
-# closed; the new nets are timed without wires until they are routed.
+# One buffer at a time, until the gap is under what the last one closed;
+# the new nets are timed without wires until they are routed.
 slow_couplings 1
 set added 0
 while {$balance && $added < 6} {
@@ -195,7 +207,7 @@ while {$balance && $added < 6} {
   lassign [register_means] top_mean slice_mean top_latest
   set step [expr {$gap - ($slice_mean - $top_mean)}]
   utl::info FLW 974 [format "Delay buffer %d: top registers at %.1f ps, slice registers at %.1f ps." $added $top_mean $slice_mean]
-  if {$slice_mean - $top_mean < $step / 2 || $top_latest + $step > $insertion_room} {
+  if {$slice_mean - $top_mean < $step || $top_latest + $step > $insertion_room} {
     break
   }
 }
