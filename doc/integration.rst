@@ -547,7 +547,10 @@ has no final layout.
      - the final netlist, without fill, taps and other cells with no logic,
        and without supply pins
    * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics extracted from the final database, one file a corner
+     - parasitics of the final layout, one file a corner, extracted by
+       OpenROAD from the final DEF with the platform's rules and via
+       resistances, as the sign-off's timing extracts it (from release
+       1.4; the slice's timing views read the same extraction)
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - each mode's constraints, read on the final netlist and parasitics
        with the tree built and both corners loaded, and written out by the
@@ -633,31 +636,34 @@ capacitance taken to ground once, and no switching neighbour moves an edge.
 We read both levels again on their routed layouts with the couplings doubled
 for setup at SS, as for neighbours that switch against the net, and left out
 for hold at FF (``make slice-coupling``, ``make top-coupling``). From release
-1.4 each level's post-route repair reads its extraction that way too.
+1.4 each level's post-route repair reads its extraction that way too, and
+the top reads OpenROAD's extraction of its routed DEF, the sign-off's own,
+where it had read the router's, which gave the slice clock trunk 7% less
+capacitance.
 
-- Slice (slice-9): every endpoint meets, setup +4.9 ps and hold +11.5 ps,
+- Slice (slice-10): every endpoint meets, setup +4.9 ps and hold +11.5 ps,
   in both modes. The slice keeps the router's noise cures.
-- Top (top-16): every endpoint meets, setup +16.2 ps (func) and +59.2 ps
-  (shift), hold +3.8 ps (func) and +1.4 ps (shift). The links, which release
-  1.3 missed by up to 24.1 ps while their stations stood at the west end,
-  keep +89.8 ps now
-  that each station stands at its slice's pins. The top runs without the
-  router's noise cures, and the router's own crosstalk terms still fail it
-  (setup -225.3 ps, hold -47.6 ps in func) on delays that the extraction does
-  not bear out.
+- Top (top-17): every endpoint meets, setup +6.4 ps (func) and +27.6 ps
+  (shift), hold +5.3 ps in both modes. The links, which release 1.3 missed
+  by up to 24.1 ps while their stations stood at the west end, keep
+  +78.5 ps now that each station stands at its slice's pins. The top runs
+  without the router's noise cures, and the router's own crosstalk terms
+  still fail it (setup -227.8 ps, hold -70.9 ps in func) on delays that the
+  extraction does not bear out.
 - Top over the slices (``make top-slice-coupling``): the top extracted with
-  the slices' M5 and M6 wires beside its own. 1,023 top nets run over the
-  slices, 976 of them partial sums, and 21.9% of their capacitance couples
-  to slice wires, at most 36.8% of one net. Against the top alone on the
-  same extraction, the slices' wires cost at most 13.1 ps (partial sums,
-  which keep +49.7 ps) and turn no endpoint negative. The slices' own paths with
+  the slices' M5 and M6 wires beside its own. 1,027 top nets run over the
+  slices, 976 of them partial sums, and 25.6% of their capacitance couples
+  to slice wires, at most 43.5% of one net. Against the top alone on the
+  same extraction, the slices' wires cost at most 13.2 ps (partial sums,
+  which keep +43.1 ps) and turn no endpoint negative (top-17). The slices' own paths with
   the top's wires as their neighbours were not read.
 
 That reading needs an extraction that lists couplings across layers by net
-pair, where the flow's extraction takes them to ground. Doubling those couplings as well fails the top alone by
-82.8 ps of setup in func (642 ends, the stream input's words on their
-380 um hops into the FIFOs) and by 7.0 ps of hold in func and 8.8 ps in
-shift. The integrator should time the spine's link stages
+pair, where the flow's extraction takes them to ground. Doubling those
+couplings as well fails the top alone by 24.4 ps of setup in func on
+top-17 (44 ends: stream input ports, paths inside T1, hops from T1 to T2
+and a status counter; top-16: 82.8 ps on 642 ends), and hold meets
+(+2.3 ps in func, +0.4 ps in shift; top-16: -7.0 and -8.8 ps). The integrator should time the spine's link stages
 and stream input with the chip's crosstalk analysis, which counts those
 couplings as it sees fit.
 

@@ -1,21 +1,22 @@
 Releases
 ========
 
-Release 1.4 (candidate, not released)
--------------------------------------
+Release 1.4
+-----------
 
-The sources at commit ``a152e1b`` are the candidate for release 1.4, as
-``make signoff`` built and judged them in a clean clone: slice-9 and top-16
-(see the run record *Release 1.4 pass*). The slice says **SIGNOFF PASS**.
-The top says SIGNOFF FAIL on one item, hold in shift at FF by 2.4 ps on five
-ports, so release 1.4 is not marked, and release 1.3 stays the last release
-with both levels signed off. Later commits change only documents, records,
-pictures, the pending list and the figures file.
+Release 1.4 is the weight-stream decoder as ``make signoff`` built and judged
+it from a clean clone of commit ``86bba8c``: slice-10 and top-17 (see the
+run record *Release 1.4 pass*, section *Release run of 86bba8c*). Both
+levels say **SIGNOFF PASS**. Later commits change only documents, records,
+pictures and the figures file.
 
-The candidate changes the top's placement and both levels' post-route
-repair, and not the function: the RTL, the constraints, the testbenches and
-the slice's floorplan are those of release 1.3. Releases 1.3 (``daec042``),
-1.2 (``b4d25ea``), 1.1 (``87f02aa``) and 1.0 (``9a094d7``) still build.
+The release changes the top's placement, both levels' post-route repair and
+the extraction that the flow reads, and not the function: the RTL, the
+constraints, the testbenches and the slice's floorplan are those of release
+1.3. A first candidate, commit ``a152e1b`` (slice-9 and top-16), failed the
+top's sign-off by 2.4 ps of hold in shift at FF and was not released.
+Releases 1.3 (``daec042``), 1.2 (``b4d25ea``), 1.1 (``87f02aa``) and 1.0
+(``9a094d7``) still build.
 
 What changed:
 
@@ -28,13 +29,20 @@ What changed:
 - The specification derives the longest hop that the link path may have,
   400 um, and ``make top-check-link-hops`` holds it on the placed top (in
   CI, with a damaged case that must fail) and on the routed top (in the own
-  checks). The longest hop is 382.0 um; it was 510.7 um.
+  checks). The longest hop is 380.5 um; it was 510.7 um.
+- The routed top and both levels' final layouts are extracted by OpenROAD
+  from their DEF, as the sign-off's timing extracts them. The top's
+  post-route repairs and reports, the slice's timing views, the hand-off
+  SPEF files and the flat checks read that extraction. The router's own
+  extraction, which the flow read before, gave the slice clock trunk 7%
+  less capacitance, and top-16's shift hold miss came from there.
 - Both levels' post-route repairs read their extraction with the couplings
   doubled for setup at SS; the top's also repairs hold with the couplings
-  left out, reads its constraints after the routed parasitics, so that each
-  port budget takes the sign-off's reference register, and balances its
-  clock on the plain reading within the insertion limit. No scan chain of
-  the top starts or ends in T2.
+  left out, reads its constraints after the routed parasitics, reads the
+  shift hold list at FF alone and repairs it in rounds until no endpoint is
+  under 5 ps, and balances its clock so that the top's registers stay ahead
+  of the slices' at SS, within the insertion limit. No scan chain of the
+  top starts or ends in T2.
 - ``make slice-coupling`` reads the slice as ``make top-coupling`` reads the
   top, and ``make top-slice-coupling`` reads the top beside the slices' own
   M5 and M6 wires. All three run in ``make signoff``.
@@ -46,39 +54,51 @@ Before and after:
 
    * - figure
      - release 1.3 (slice-8, top-15)
-     - candidate 1.4 (slice-9, top-16)
+     - candidate (slice-9, top-16)
+     - release 1.4 (slice-10, top-17)
    * - slice verdict
+     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
    * - top verdict
      - SIGNOFF PASS, 30 checks
      - SIGNOFF FAIL, 29 of 30 checks (slack: hold in shift at FF, -2.4 ps)
+     - SIGNOFF PASS, 30 checks
    * - longest link hop (own)
      - 510.7 um (``lnk_ready`` of slice 3 to its station)
-     - 382.0 um (the accept, link 7's FIFO to T1)
+     - 382.0 um
+     - 380.5 um (T1 to link 7's FIFO)
    * - coupling bound, slice: setup / hold
      - -14.2 / +7.8 ps (121 ends)
+     - +4.9 / +11.5 ps
      - +4.9 / +11.5 ps
    * - coupling bound, top: setup / hold (func)
      - -24.1 / +4.8 ps (3 link ends)
      - +16.2 / +3.8 ps
+     - +6.4 / +5.3 ps
    * - slice setup / hold (sign-off)
      - +5.708 / +12.1 ps
+     - +16.073 / +11.4 ps
      - +16.073 / +11.4 ps
    * - top setup / hold (sign-off)
      - +27.7 / +8.4 ps
      - +30.8 / +0.25 ps (func), -2.4 ps (shift, FF)
+     - +28.8 / +7.9 ps (func), +5.7 ps (shift, FF)
    * - flat setup at SS / hold at FF (own)
      - +0.9 / +10.5 ps
      - +11.9 / +9.1 ps
+     - +15.3 / +7.9 ps (func), +5.9 ps at FF (shift)
    * - flat insertion (own)
      - 639.4 ps
      - 648.1 ps
+     - 615.7 ps
    * - top cells of its own / design
      - 33,853 / 326,189
      - 36,714 / 329,202
+     - 35,299 / 327,787
    * - global-route overflow, top
      - 1 track
+     - 0
      - 0
 
 Release 1.3

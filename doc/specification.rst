@@ -36,18 +36,18 @@ Levels and sizes
      - 34,000 of its own
      - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
 
-As placed at ``LANES`` = 4 (slice-9 and top-16, counted by ``make
+As placed at ``LANES`` = 4 (slice-10 and top-17, counted by ``make
 check-size`` without filler, tap, decap and edge cells), a slice holds 36,561
-cells, as planned, and the top 36,714 of its own: 14,156 logic cells, 7,442
-flip-flops, 328 clock-tree cells, 3,633 gates that repair rebuilt, 1,258
+cells, as planned, and the top 35,299 of its own: 16,991 logic cells, 7,442
+flip-flops, 328 clock-tree cells, 124 gates that repair rebuilt, 1,258
 cells that the flow adds on purpose (the partial-sum repeaters, the scan
-trunks and the kept port buffers among them), 15 tie cells, one clock gate
-and 9,881 repair buffers. 5,405 buffers and inverters and 199 hold cells lie
+trunks and the kept port buffers among them), 13 tie cells, one clock gate
+and 9,142 repair buffers. 4,911 buffers and inverters and 268 hold cells lie
 on hops between the link stages (``make top-check-link-hops-routed``), which
-since release 1.4 span the spine, and the top holds 1,584 hold buffers in
-all (``make top-buffer-census``) and 646 of the shift mode's own. The top is
-8,714 cells over the 28,000 first planned. With eight slices the design holds
-329,202 cells as placed, 4.2% over the 316,000 first planned, within the 5%
+since release 1.4 span the spine, and the top holds 1,346 hold buffers in
+all (``make top-buffer-census``), 9 of them the shift mode's own. The top is
+7,299 cells over the 28,000 first planned. With eight slices the design holds
+327,787 cells as placed, 3.7% over the 316,000 first planned, within the 5%
 (331,800) that we allow the design, and 260,086 at synthesis. Release 1.1
 placed 55,812 top cells, of which 15,226 hold and 7,811 slew buffers, which
 the run record *Top-13, repair buffers by cause* traces to the router's
@@ -120,10 +120,9 @@ from 279 to 347 um, midway between T1's west end and the east end of the
 farthest station. Each T3 stands under its slice's link pins on the slice's
 side of the spine. A region holds its stage's flops and the gates that serve
 that stage alone, and the regions are taken out once the cells are placed.
-The longest hop is 382.0 um (the accept, from link 7's ``room`` flop to a
-skid flop of T1); T2 to the far stations takes up to 320.4 um and a station
-to its slice's pins up to 36.6 um (top-16,
-``make top-check-link-hops-routed``). Up to release 1.3 the placer kept the
+The longest hop is 380.5 um (from a beat flop of T1 to link 7's FIFO); T2
+to the far stations takes up to 322.9 um and a station to its slice's pins
+up to 40.9 um (top-17, ``make top-check-link-hops-routed``). Up to release 1.3 the placer kept the
 FIFOs and the stations beside T1, and the hop from a station to slice 3 was
 up to 510.7 um (run record *Release 1.4 pass*).
 

@@ -467,3 +467,26 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Release 1.4 pass*
+   * - slice-10 route
+     - slice
+     - slice-9's layout (the same DEF) with its timing views on OpenROAD's
+       extraction, whole sign-off (PASS)
+     - +11.9
+     - 0
+     - +11.9
+     - 12 tracks (2 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.4 pass*
+   * - top-17 route
+     - top
+     - trial P18's DEF: the top's repairs on OpenROAD's extraction, shift
+       hold in rounds, the clock balance that keeps the top ahead of the
+       slices, whole sign-off (PASS)
+     - +27.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 163,109
+     - *Release 1.4 pass*

@@ -187,6 +187,39 @@ out for hold).
        (``wt4``), every reading of the flow and the own checks met; the
        release run's layout, whose sign-off then missed hold in shift
        (below)
+   * - P16
+     - after the second release run's miss: the top's repairs, reports
+       and shift hold list read OpenROAD's extraction of the routed DEF;
+       the list is read at FF alone, with a 5 ps margin, in rounds after
+       each repair; on S2's views
+     - three rounds (376 endpoints under the margin, then 28, then 10),
+       and 9 left between +4.0 and +5.0 ps, each with less than the 30 ps
+       of functional setup that a shift buffer needs. The sign-off's slack
+       check passes: setup +12.8 ps, hold +6.8 ps (func) and +4.1 ps
+       (shift) at FF
+   * - S3
+     - the slice's timing views and the flat checks read OpenROAD's
+       extraction of its final DEF (the layout of S2, byte for byte)
+     - the slice's input hold times move by about 0.6 ps
+       (``wt_credit`` at FF)
+   * - P17
+     - P16 on S3's views
+     - one round, 13 buffers. The sign-off's slack check passes: setup
+       +32.8 ps, hold +7.2 ps. The own clock check fails: ``wt3`` and
+       ``wt7`` spread 42.5 ps at FF. The repair's balance had added two
+       delay buffers, leaving the top's registers 7.4 ps after the slices'
+       at SS, and at FF the slices next to the trunk's root, delayed by pad
+       cells rather than wire, come earlier still: slice 3's weight bus
+       registers at 321.8 ps on average, the core reset copy that gates
+       ``wt3_valid`` at 364.4 ps
+   * - P18
+     - no delay buffer that would take the top's registers after the
+       slices' at SS
+     - taken: one delay buffer, the top's registers 14.0 ps ahead; spread
+       26.6 ps at SS and 30.8 ps at FF, insertion 615.7 ps, every own
+       check met; the sign-off's slack check passes (setup +28.8 ps, hold
+       +5.7 ps); bound +6.4 / +5.3 ps (func), +27.6 / +5.3 ps (shift). The
+       release run's layout (below)
 
 The first release run (at the sources of P13) failed the top's sign-off on
 two checks. Its placement check stopped inside OpenROAD's
@@ -211,7 +244,21 @@ in slice 4). No other change was made to how the top's tree is built.
 Coupling
 --------
 
-On the routed top the coupling bound now meets in both modes: setup at SS
+On top-17, read on OpenROAD's extraction, the bound meets in both modes:
+setup at SS +6.4 ps (func, ``s_axis`` ports) and +27.6 ps (shift), hold at
+FF +5.3 ps in both; the links keep +78.5 ps. The router's own crosstalk
+terms read -227.8 ps setup and -70.9 ps hold in func. The slice (slice-10,
+slice-9's layout) reads as slice-9. Beside the slices' wires
+(``make top-slice-coupling``), 1,027 top nets run over the slices, 976 of
+them partial sums, with 25.6% of their capacitance coupled to slice wires
+(at most 43.5% of one net); the slices' wires cost at most 13.2 ps and give
+no new negative end. The stricter extraction that lists couplings across
+layers fails the top alone by 24.4 ps of setup when all are doubled (44
+ends: ``s_axis`` ports, paths inside T1, hops from T1 to T2 and a status
+counter), and meets hold (+2.3 ps func, +0.4 ps shift). The figures of
+top-16 follow.
+
+On top-16 the coupling bound met in both modes: setup at SS
 +16.2 ps (func) and +59.2 ps (shift), hold at FF +3.8 ps (func) and +1.4 ps
 (shift). The links keep +89.8 ps (were -24.1). The router's own crosstalk
 terms read -225.3 ps setup and -47.6 ps hold in func (were -344.4 and
@@ -264,37 +311,50 @@ cells that hops between two stages pass:
    * - cells
      - top-15
      - top-16
+     - top-17
    * - top's own
      - 33,853
      - 36,714
+     - 35,299
    * - buffers and inverters on hops between stages
      - 2,991
      - 5,405
+     - 4,911
    * - hold cells on those hops
      - 156
      - 199
+     - 268
    * - hold buffers in all (census)
      - 1,399
      - 1,584
+     - 1,346
    * - the shift mode's own hold buffers
      - 159
      - 646
+     - 9
    * - slice
      - 36,542
+     - 36,561
      - 36,561
    * - design, eight slices and the top
      - 326,189
      - 329,202
+     - 327,787
 
-The top is 2,861 cells over top-15, against the goal of none. The link's
+Top-17 is 1,446 cells over top-15, against the goal of none (top-16 was
+2,861 over). The shift hold list now reads as the sign-off does and takes 9
+buffers where top-16 took 646; the link's repeaters stay (4,911 and 268 hold
+cells on the hops between stages). The figures of top-16 follow.
+
+Top-16 was 2,861 cells over top-15. The link's
 repeaters account for 2,414 of them: the stream now travels 300 um to T2,
 and the FIFOs' words 300 um to the far stations. The shift-mode hold
 buffers, one at each endpoint that either hold reading puts under 10 ps in
 shift, account for 487 more. The design stays within 5% of the 316,000
 cells first planned (331,800).
 
-Release run
------------
+Release run of a152e1b
+----------------------
 
 ``make signoff`` in a clean clone of ``a152e1b`` built slice-9 and top-16
 (the DEFs of S2 and P15, byte for byte) and judged them. Slice-9 says
@@ -320,20 +380,83 @@ the coupling readings were run afterwards in the same clone; they give the
 figures of this record. The hand-off views and the drop with the slices'
 current at their stacks were not run on top-16.
 
-There was no time left in this pass for another release run. The next
-step is a shift hold round that reads as the sign-off does, with a check
-after its buffers are routed.
+The next step was a shift hold round that reads as the sign-off does,
+with a check after its buffers are routed (below).
+
+The miss traced to the extraction
+---------------------------------
+
+The sign-off extracts the layout in OpenROAD from the DEF, with the cut
+layers' resistances that the platform's wire settings give. The flow read
+the extraction of the router's own extractor, with the same rules. On
+top-16's final DEF the two differ: the slice clock taps' nets, 170 um hops
+at double width, carry 28.8 fF of wire in the router's extraction and
+31.0 fF in OpenROAD's (ground and coupling both higher, the resistance
+alike), each tap 5 to 9 ps slower at FF. A session of one corner at FF on
+the same layout, the same libraries and the project's shift constraints
+reads ``u_slice_4/wt_credit`` at +13.6 ps on the router's extraction and
+-2.2 ps on the sign-off's SPEF (the sign-off: -2.4 ps): the slice's clock
+pin arrives 20 ps later (274.1 against 254.1 ps), and the port budget takes
+another reference register (``u_link_0.u_station.spare_data[1][44]`` at
+336.6 ps against ``u_stream_input.beat_data[231]`` at 332.3 ps). OpenROAD's
+extraction of the same DEF in a session of the flow's own (14 s, one
+thread) is the sign-off's SPEF line for line after the header.
+
+So the flow now extracts the routed top in OpenROAD from its DEF
+(``flow/common/extract.tcl``, ``flow/top/routed_def.tcl``) before each pair
+of routed reports, and its post-route repairs and the shift hold list read
+that extraction. The shift hold list is read at FF alone, as the sign-off
+reads it, with a 5 ps margin, and again after each repair, for up to three
+rounds. Both levels' final stages also extract their final DEF in OpenROAD
+(``final.spef``), which the slice's timing views, the hand-off SPEF files
+and the flat checks now read. The slice's layout and its own repair are
+unchanged. Trials P16 to P18 and S3 above took this in; the clock balance
+also changed, since the new reading showed the weight buses of slices 3 and
+7 spread by 42.5 ps at FF (P17).
+
+Release run of 86bba8c
+----------------------
+
+``make signoff`` in a clean clone of ``86bba8c`` built slice-10 (the DEF of
+S3, which is S2's) and top-17 (the DEF of P18, byte for byte) and judged
+them. Both say **SIGNOFF PASS**: the slice 29 checks (setup +16.1 ps, hold
++11.4 ps, as slice-9), the top 30 checks::
+
+    PASS  slack        48 of 48 items passed
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The top's setup slack is +28.8 ps (func, SS), its hold slack +7.9 ps in
+func and +5.7 ps in shift at FF (``wt0_credit`` into slice 0; top-16:
++0.25 and -2.4 ps). The flow's own reading before the sign-off gave setup
++27.2 ps and hold +7.9 ps. The shift hold list took one round of 9 buffers
+(top-16: 646). The own checks, both levels' coupling readings, the top's
+reading beside the slices' wires, the drop with the slices' current at their
+stacks and its damaged case, and the hand-off views with their damaged
+cases ran after the sign-off in the same ``make signoff``; their figures
+are below and in the README. A clean-clone CI run of ``86bba8c`` with an
+empty HOME passed every step in 21 minutes 51 seconds. ``make signoff``
+took 70 minutes.
+
+- Own checks, all pass: flat setup +15.3 ps (func, SS), hold +7.9 ps (func)
+  and +5.9 ps (shift) at FF, +21.3 ps at SS; insertion 615.7 ps; port
+  registers within 26.6 ps at SS and 30.8 ps at FF; forwarded clocks
+  within 11.4 ps of their aims; partial sums 123.1 ps pin to pin; SLVT
+  20.2% (slice) and 14.5% (top); every scan chain shifts; the four-state
+  runs; longest link hop 380.5 um; 35,299 top cells.
+- Drop with the slices' current at their stacks: VDD 1.78%, VSS 1.68%
+  (2.16% and 2.06% with the slice's own); the damaged grid fails as it must.
+- Hand-off views: every port group within 1 ps of the project's
+  constraints at both levels; the damaged cases fail as they must.
 
 Not done
 --------
 
 - The stricter reading above: doubling the couplings across layers as well
-  fails the top by 82.8 ps on the hops from T1 to T2. The repair would have
-  to read that extraction.
-- The top's cells: 2,861 over top-15, mostly the link's repeaters.
-- The top's sign-off: hold in shift at FF, -2.4 ps on five ports (above).
-- The top's register tree still runs 21.7 ps ahead of the slices' at SS;
-  the insertion limit (648.1 of 650 ps) leaves no room for another delay
-  buffer, and the tree was not rebalanced otherwise.
+  fails top-17 by 24.4 ps on 44 ends (top-16: 82.8 ps on 642). The repair
+  would have to read that extraction.
+- The top's cells: 1,446 over top-15, mostly the link's repeaters.
+- The slice's own post-route repair still reads the router's extraction,
+  and its reports too; its sign-off on OpenROAD's passes by +16.1 ps setup
+  and +11.4 ps hold, and its timing views now read OpenROAD's.
 - The trials' flow changes that were not taken are described here, not
   kept.

@@ -19,16 +19,16 @@ wdec_slice,wire_length_um,274870
 wdec_top,bench_cycles,2291
 wdec_top,bench_latency_cycles,15
 wdec_top,bench_weights_per_lane_cycle,7.411
-wdec_top,cell_area_um2,5419.59
+wdec_top,cell_area_um2,5307.02
 wdec_top,core_area_um2,161111
 wdec_top,die_area_um2,163109
 wdec_top,excepted_endpoints,18336
 wdec_top,exceptions,30
-wdec_top,hold_slack_ns,-0.002401
+wdec_top,hold_slack_ns,0.005668
 wdec_top,max_delays_ns,1
 wdec_top,period_ns,5
-wdec_top,power_mw,451.933
-wdec_top,setup_slack_ns,0.030841
+wdec_top,power_mw,451.886
+wdec_top,setup_slack_ns,0.028762
 wdec_top,synth_cells,24605
 wdec_top,timed_endpoints,43754
-wdec_top,wire_length_um,582300
+wdec_top,wire_length_um,583646
