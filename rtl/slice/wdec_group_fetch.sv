@@ -172,7 +172,9 @@ module wdec_group_fetch
   assign fifo_empty = fifo_count == '0;
   assign group_done = launch & (beat_in_group == group_beats_m1);
   assign group_load = ~fifo_empty & (~group_valid | group_done);
-  assign group_coming = group_valid | ~fifo_empty | in_flight | loaded;
+  // A staged word that is still to be written is on its way too.
+  assign group_coming = group_valid | ~fifo_empty | in_flight | loaded
+                      | ((stage_count != 2'd0) & write_used);
   assign busy = ((stage_count != 2'd0) & (~write_used | ~pages_ahead[1])) | read_step | in_flight;
 
   always_ff @(posedge clk) begin
