@@ -117,7 +117,8 @@ block. Three outputs forward it, each taken after the core clock gate.
 The neighbour's registers on each interface must be clocked from its
 forwarded clock, with a tree that the chip balances to the pin. The forwarded
 clocks stop while the PLL is in reset or unlocked and restart with the core.
-In ``shift`` they carry ``scan_clk``.
+The last high phase before a stop can be cut short, and ``core_rst_n_out``
+falls in the same instant. In ``shift`` they carry ``scan_clk``.
 
 ``apb_pclk``, ``pll_ref_clk`` and ``scan_clk`` are inputs and asynchronous to
 the core clock. ``pll_ref_clk`` also feeds the PLL's reference pin directly,
@@ -188,7 +189,13 @@ Resets
   low while ``rst_n`` is low, while the PLL is in reset (``RUN`` cleared or
   never set), and until a few core clock edges after lock. The MAC clusters
   and the fabric's stream registers must be reset by it, so that both ends of
-  every weight bus and of the stream restart together. A cluster must not
+  every weight bus and of the stream restart together. Each of them asserts
+  its reset from ``core_rst_n_out`` asynchronously and releases it through a
+  synchronizer of its own on its forwarded clock, so the release needs no
+  one-cycle path across the chip. The pin is on the east edge, and the
+  fabric's stream registers and the clusters of slices 0 and 4 are up to
+  725 um from it. The restart rules below still hold, because a consumer
+  still in reset returns no credit and sends no stream beat. A cluster must not
   return a credit after this reset before it has received a beat, because the
   block restarts holding all eight credits. Each slice takes its reset from a
   flop one cycle behind ``core_rst_n_out``, so a credit in the first cycle
@@ -227,6 +234,11 @@ reset, which asserts the core reset and ``core_rst_n_out`` with it, and sets
 ``HELD_IN_RESET`` once the PLL reset is asserted. The core clock therefore
 stops only while the core is in reset. A restart begins again at step 3.
 
+``RUN`` must keep a written value for at least three reference cycles
+(78 ns), and ``PLL_STATUS`` shows its effect only after that. A clear during
+the start takes effect once the start has completed. After scan test the
+block starts as at power-up, from step 1 (section "Scan").
+
 Rate
 ----
 
@@ -264,10 +276,6 @@ registers, and 32.2 ps at FF, on ``wt2``).
      - ``func``
      - ``core_clk`` (``mac_clk_south``, ``mac_clk_north``)
      - 287 ps
-   * - ``core_rst_n_out`` out
-     - ``func``
-     - ``core_clk`` (``mac_clk_south``, ``mac_clk_north``)
-     - 287 ps
    * - APB inputs and outputs
      - ``func``
      - ``apb_clk``
@@ -285,10 +293,11 @@ registers, and 32.2 ps at FF, on ``wt2``).
      - the shift clock of its registers
      - 3.0 ns each way
 
-The MAC clusters take ``core_rst_n_out`` on their forwarded clock, so it has
-the weight buses' budget. The partial sums pass through the block
-unregistered on M7 with repeaters in the spine, so the chip must budget them
-as a combinational path of 180 ps.
+``core_rst_n_out`` has no budget outside the block, because each consumer
+synchronizes its release (section "Resets"). The block's constraints time
+the port with the weight buses' 287 ps outside, as a bound on its own side.
+The partial sums pass through the block unregistered on M7 with repeaters in
+the spine, so the chip must budget them as a combinational path of 180 ps.
 
 ``scan_in`` stands still in ``func``, but it is timed against the clock of
 its chain so that the layout repairs its hold for ``shift``. Its 150 ps only
@@ -380,6 +389,10 @@ The top has 36 chains. Chain 4n + k runs through chain k of slice n
 the top's own registers, one clock domain each. ``scan_mode`` is 1 in every
 test mode and makes the three clock muxes select ``scan_clk``. ``scan_en`` is
 1 while the chains shift. In ``func`` every ``scan_out`` is held at 0.
+``PLL_RUN`` and ``PLL_CFG`` are on chain 34, and the PLL sequencer, which is
+cleared by ``rst_n`` alone, is clocked by ``scan_clk`` in ``shift``. To leave
+test mode, ``rst_n`` must be low while ``scan_mode`` falls, and the block
+then starts as at power-up. Otherwise the PLL can start on shifted bits.
 
 .. list-table::
    :header-rows: 1

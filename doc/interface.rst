@@ -204,7 +204,7 @@ straight from a flop in the top.
      - in
      - 1
      - north
-     - synchronous reset, active low, from a flop of the top
+     - synchronous reset, active low, from a flop of the top, low for at least two edges
    * - ``lnk_data``
      - in
      - 64
@@ -244,7 +244,7 @@ straight from a flop in the top.
      - out
      - 1
      - north
-     - high for one cycle per beat sent
+     - high in each cycle in which ``wt_valid`` is high
    * - ``stat_stall``
      - out
      - 1
@@ -337,8 +337,10 @@ with the tag in ``s_axis_tuser[4j+3:4j]``, goes to slice j unless its tag is
 
 A beat whose eight tags are all ``CODEBOOK`` is a broadcast. Its words are
 eight consecutive codebook vectors, and the spine sends word 0 to every slice,
-then word 1, and so on, one word a cycle. ``s_axis_tready`` is low for the
-seven extra cycles. Any other beat with ``CODEBOOK`` tags sends each such word
+then word 1, and so on, one word a cycle. T1 can take one more beat into its
+skid entry, and ``s_axis_tready`` is then low until the spine sends word 7.
+Broadcasts sent back to back are therefore taken one cycle apart, then one
+every eight cycles. Any other beat with ``CODEBOOK`` tags sends each such word
 to its own slice only.
 
 Layer header (tag 0xA):
@@ -505,9 +507,13 @@ them while ``rst_n``, as synchronized into the APB domain, is asserted is
 refused with ``apb_pslverr`` and changes nothing. A write to ``PLL_CFG`` is
 also refused unless ``RUN`` is 0 and ``HELD_IN_RESET`` reads 1. A write to a
 read-only register, and any access to an unmapped address, completes with
-``apb_pslverr`` and changes nothing; unmapped reads return 0. The counters
-are 32 bits, wrap, and are read through Gray-coded copies, so a read returns
-a value that the counter held.
+``apb_pslverr`` and changes nothing; unmapped reads return 0. Bits outside
+the fields read 0, and writes to them are ignored. The counters are 32 bits,
+wrap, and are read through Gray-coded copies, so a read returns a value that
+the counter held within the last four ``apb_pclk`` cycles. ``LAYERS``,
+``SLICE_BEATS``, ``SLICE_STALLS`` and ``SLICE_ERRORS`` are cleared by the core
+reset once the core clock runs. While it is stopped, after ``rst_n`` or a
+clear of ``RUN``, they keep their values.
 
 Where requests meet
 -------------------

@@ -127,8 +127,8 @@ FIFOs and the stations beside T1, and the hop from a station to slice 3 was
 up to 510.7 um (run record *Release 1.4 pass*).
 
 A broadcast beat (eight ``CODEBOOK`` tags) is expanded at T2 onto all eight
-links, one vector a cycle, and ``s_axis_tready`` is low for the seven extra
-cycles.
+links, one vector a cycle. T1 can take one more beat into its skid entry, and
+``s_axis_tready`` is then low until the expansion ends.
 
 The APB register file sits at the east end on ``apb_pclk``. APB never waits on
 the core clock. Core status reaches it through synchronizers, and the status
@@ -377,14 +377,15 @@ A layer is a header, a setup phase and a data phase.
    and sets ``ORDER``.
 
 After reset a slice is in the setup phase of an empty layer (``BEATS`` = 0)
-with a cleared code table, so every lane and group word is dropped until the
-first header. The codebook and residual contents are unknown after reset.
+with a cleared code table and the codebook and residual write addresses at
+0, so every lane and group word is dropped until the first header. The codebook and residual contents are unknown after reset.
 
 A word with an unknown tag, including a lane tag beyond ``LANES``, is dropped
 and sets ``UNKNOWN_TAG`` without changing the phase. The spine never sends
 ``EMPTY`` on a link, and a slice that receives it drops it without an error.
 A lane sets ``MALFORMED_CODE`` when it decodes a malformed code among its
-``BEATS`` indices.
+``BEATS`` indices. In a layer that ends short, a malformed code past the last
+beat sent may or may not set it.
 
 A layer whose lane or group words stop short can leave a word at the head of
 the link input that never finds room, for example a word of a lane whose
@@ -669,7 +670,11 @@ asserted. The controls below keep that rule.
 - Software starts the PLL by setting ``RUN``. The sequencer on ``ref_clk``
   sees the synchronized request, keeps the PLL in reset for at least four
   reference cycles, clears ``HELD_IN_RESET``, waits one full reference cycle and
-  then releases the PLL.
+  then releases the PLL. ``RUN`` reaches the sequencer through a two-flop
+  synchronizer, so a value that is replaced within about two reference
+  cycles can be missed. When ``RUN`` is cleared during the start, the start
+  completes first, and ``HELD_IN_RESET`` reads 1, then 0 for one to three
+  reference cycles while the PLL may leave reset briefly, then 1 again.
 - ``PLL_CFG`` writes are accepted only while ``RUN`` is 0 and
   ``HELD_IN_RESET`` reads 1, and writes to ``PLL_RUN`` and ``PLL_CFG`` are
   refused while the synchronized ``rst_n`` is asserted. The decision is made in
