@@ -17,7 +17,7 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +case=skewed +seed=2",
       "+test=backpressure +case=big_layer +seed=3",
-      "+test=layer_switch",
+      "+test=layer_switch +then=group_header",
       "+test=big_layer",
       "+test=malformed +then=code_order",
       "+test=skewed +then=parity",

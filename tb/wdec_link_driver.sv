@@ -1,6 +1,7 @@
 // Edge station model that plays a case's link words into the slice.
 module wdec_link_driver #(
-  parameter int WORDS_MAX = 4096
+  parameter int WORDS_MAX = 4096,
+  parameter int PAUSES_MAX = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,            // rewinds to the first word
@@ -20,6 +21,7 @@ module wdec_link_driver #(
   // WORDS
   logic [LINK_BITS-1:0] words [0:WORDS_MAX-1];
   int word_count = 0;
+  int idle_before [0:WORDS_MAX-1];     // idle cycles the link keeps ahead of each word
 
   // PROGRESS
   int          sent = 0;               // words taken since the last reset
@@ -45,6 +47,35 @@ module wdec_link_driver #(
     end
     $readmemh(path, words, 0, count - 1);
     word_count = count;
+  endtask
+
+  // Pauses are optional, one line each as {cycles[15:0], word[15:0]}. Load
+  // them after the words, since a pause past the last word empties the link.
+  task automatic load_pauses(input string path);
+    logic [31:0] pauses [0:PAUSES_MAX-1];
+    int          file;
+
+    for (int i = 0; i < WORDS_MAX; i++) begin
+      idle_before[i] = 0;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return;
+    end
+    $fclose(file);
+
+    for (int i = 0; i < PAUSES_MAX; i++) begin
+      pauses[i] = '1;
+    end
+    $readmemh(path, pauses);
+    for (int i = 0; i < PAUSES_MAX && pauses[i] != '1; i++) begin
+      if (int'(pauses[i][15:0]) >= word_count) begin
+        $display("ERROR link: pause ahead of word %0d of %0d in %s", pauses[i][15:0], word_count, path);
+        word_count = 0;
+        return;
+      end
+      idle_before[pauses[i][15:0]] = int'(pauses[i][31:16]);
+    end
   endtask
 
   function automatic bit done();
@@ -84,6 +115,9 @@ module wdec_link_driver #(
         random_state = next_random(random_state);
         offered = enable && sent < word_count && int'(random_state % 100) >= gap_percent;
         if (offered && sent > 0 && words[sent][67:64] == TAG_HEADER && idle_run < header_gap) begin
+          offered = 1'b0;
+        end
+        if (offered && idle_run < idle_before[sent]) begin
           offered = 1'b0;
         end
         idle_run = offered ? 0 : idle_run + 1;

@@ -265,6 +265,7 @@ module wdec_slice_tb;
       fail($sformatf("case %s: layers end at beat %0d of %0d", case_name, layer_end[layer_count-1], beat_count));
     end
     u_link.load({folder, "link.hex"}, word_count);
+    u_link.load_pauses({folder, "idle.hex"});
     u_mac.load({folder, "expected.hex"}, beat_count, "wt");
     $display("case %s: %0d link words, %0d beats, errors %h", case_name, word_count, beat_count, expected_errors);
   endtask
@@ -455,6 +456,67 @@ module wdec_slice_tb;
     end
   endtask
 
+  // Each pause of the case stands ahead of a layer's last GROUP word. The
+  // case tests the drain only while every earlier beat has left before that
+  // word and the next header is taken at the very next edge, so both are
+  // checked as well.
+  task automatic test_group_header();
+    int layer;
+    int first_beat;
+    int group_beats;
+    int group_words;
+    int beat;
+    int left;
+    int pauses;
+
+    run_stream();
+
+    layer = -1;
+    pauses = 0;
+    for (int i = 0; i < word_count; i++) begin
+      if (u_link.words[i][67:64] == TAG_HEADER) begin
+        layer = layer + 1;
+        first_beat = layer == 0 ? 0 : layer_end[layer-1];
+        group_beats = int'(u_link.words[i][31:24]) + 1;
+        group_words = 0;
+      end else if (u_link.words[i][67:64] == TAG_GROUP) begin
+        group_words = group_words + 1;
+      end
+      if (u_link.idle_before[i] == 0) begin
+        continue;
+      end
+
+      pauses = pauses + 1;
+      if (u_link.words[i][67:64] != TAG_GROUP || i + 1 >= word_count
+          || u_link.words[i+1][67:64] != TAG_HEADER) begin
+        fail($sformatf("pause ahead of word %0d, which is not a layer's last GROUP word", i));
+        continue;
+      end
+
+      // Beat cycles tell nothing once a beat is missing, which has failed already
+      if (u_link.sent <= i + 1 || u_mac.beats != beat_count) begin
+        continue;
+      end
+
+      // First beat of the two groups that the word carries
+      beat = first_beat + 2 * (group_words - 1) * group_beats;
+      left = beat > 0 ? u_mac.beat_cycle[beat-1] : -1;
+      $display("layer %0d: GROUP word %0d for beat %0d taken at cycle %0d, beat %0d left at cycle %0d, header taken at cycle %0d",
+               layer, i, beat, u_link.taken_cycle[i], beat - 1, left, u_link.taken_cycle[i+1]);
+      if (left >= u_link.taken_cycle[i]) begin
+        fail($sformatf("layer %0d: beat %0d left at cycle %0d, not before GROUP word %0d at cycle %0d",
+                       layer, beat - 1, left, i, u_link.taken_cycle[i]));
+      end
+      if (u_link.taken_cycle[i+1] - u_link.taken_cycle[i] != 1) begin
+        fail($sformatf("layer %0d: header taken %0d cycles after the GROUP word ahead of it, expected 1",
+                       layer, u_link.taken_cycle[i+1] - u_link.taken_cycle[i]));
+      end
+    end
+    if (pauses == 0) begin
+      fail($sformatf("case %s holds no pause", case_name));
+    end
+  endtask
+
   task automatic test_big_layer();
     real rate;
 
@@ -638,6 +700,7 @@ module wdec_slice_tb;
       "reset":        test_reset();
       "credit":       test_credit();
       "parity":       test_parity();
+      "group_header": test_group_header();
       "layer_switch", "malformed", "skewed", "truncated", "dry_lane", "code_order": run_stream();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -10,11 +10,16 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 import gen_cases as cases
 import wdec_model as model
 from wdec_model import (
-    TAG_CODE, TAG_CODEBOOK, TAG_LANE0, TAG_RESIDUAL,
-    canonical_code, code_word, expand, flat_code, vector_word,
+    TAG_CODE, TAG_CODEBOOK, TAG_GROUP, TAG_LANE0, TAG_RESIDUAL,
+    SliceLayer, canonical_code, code_word, expand, flat_code, vector_word,
 )
 
 LANES = cases.LANES
+
+# Idle link cycles ahead of the last GROUP word of layers 0, 2 and 3 of
+# group_header. Layer 2 decodes more slowly than the link brings its words,
+# so it needs the longest pause before every earlier beat has left.
+GROUP_PAUSES = {0: 20, 2: 40, 3: 20}
 
 
 # LAYERS
@@ -92,6 +97,41 @@ def late_setup_layers(rng):
     return [cases.latency_layer(rng), cases.latency_layer(rng, shift=1)]
 
 
+def group_header_layers(rng):
+    # Each layer but the empty one and the last ends in a GROUP word
+    first = cases.layer_with(rng, 43, 1, flat_code(), cases.uniform_lanes(rng, 43))
+    empty = SliceLayer(beats=0, group_beats=1, code=flat_code(), lanes=[[] for _ in range(LANES)],
+                       groups=[], code_words=[])
+
+    # Seven-bit codes put the last lane word at beat 46, ahead of the GROUP
+    # word of groups 24 and 25, whose group 25 holds beat 50 alone
+    short = canonical_code([7] * 128)
+    pairs = cases.layer_with(rng, 51, 2, short, cases.uniform_lanes(rng, 51, 128),
+                             codebook=0, residuals=0)
+    single = cases.layer_with(rng, 23, 1, flat_code(), cases.uniform_lanes(rng, 23),
+                              codebook=0, residuals=0)
+    last = cases.layer_with(rng, 16, 8, flat_code(), cases.uniform_lanes(rng, 16),
+                            codebook=0, residuals=0)
+    return [first, empty, pairs, single, last]
+
+
+# PAUSES
+
+def pauses_before_last_group(encoded, cycles):
+    """Idle link cycles ahead of the last word of each layer named in cycles,
+    which must be a GROUP word with the next header right behind it."""
+    pauses = []
+    start = 0
+    for number, items in enumerate(encoded):
+        words = expand(items)
+        if number in cycles:
+            if words[-1][0] != TAG_GROUP or number + 1 == len(encoded):
+                raise SystemExit(f"layer {number} does not end in a GROUP word ahead of a header")
+            pauses.append((start + len(words) - 1, cycles[number]))
+        start += len(words)
+    return pauses
+
+
 # ENCODING
 
 def drop_lane_tail(items, lane, keep):
@@ -136,12 +176,16 @@ CASES = {
     "dry_lane": dict(seed=32, build=dry_lane_layers, errors=model.ERR_TRUNCATED_LAYER),
     "code_order": dict(seed=33, build=code_order_layers, errors=model.ERR_MALFORMED_CODE),
     "late_setup": dict(seed=34, build=late_setup_layers, errors=model.ERR_ORDER),
+    "group_header": dict(seed=35, build=group_header_layers, errors=0x00, ordered=True,
+                         pauses=lambda encoded: pauses_before_last_group(encoded, GROUP_PAUSES)),
 }
 
 
 def write_case(name, spec, out):
     rng = random.Random(spec["seed"])
     encoded = encode(name, spec["build"](rng))
+    if spec.get("ordered"):
+        cases.check_layers(name, encoded)
     words = [word for items in encoded for word in expand(items)]
     reference = model.SliceModel(LANES)
     beats, errors = reference.run(words)
@@ -165,6 +209,9 @@ def write_case(name, spec, out):
     cases.write_lines(folder / "counts.hex", [f"{len(words):08x}", f"{len(beats):08x}"])
     cases.write_lines(folder / "layers.hex",
                       [f"{bits:02x}{end:08x}" for bits, end in zip(layer_errors, ends)])
+    if "pauses" in spec:
+        pauses = spec["pauses"](encoded)
+        cases.write_lines(folder / "idle.hex", [f"{cycles:04x}{word:04x}" for word, cycles in pauses])
     print(f"{folder.name:20s} {len(words):6d} words  beats {len(beats)}  layer ends {ends}  "
           f"errors {errors:02x}")
 
