@@ -283,9 +283,11 @@ is already waiting for is taken from the write data, which keeps small groups
 from halving the write rate. A page is free for the next load once the reader
 has read its last word, so a layer can have any number of groups.
 
-A beat whose group word is not yet loaded waits. A load into a page that the
-reader has not finished waits too, and holds the link once both staging
-entries are full. Group words beyond the layer's group count pass through the
+A beat whose group word is not yet loaded waits. For the drain that a header
+waits for, a group word is on its way from the cycle after its link word is
+taken until its group leaves, staged, in its page, being read or in the FIFO.
+A load into a page that the reader has not finished waits too, and holds the
+link once both staging entries are full. Group words beyond the layer's group count pass through the
 staging without a write and are dropped without an error.
 
 Dequantizer and weight bus
