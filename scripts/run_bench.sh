@@ -6,6 +6,7 @@ usage="usage: scripts/run_bench.sh slice|top [PLUSARGS of one run]"
 level=${1:?$usage}
 shift
 
+# The runs are those that the design files in designs/ give the sign-off.
 case "$level" in
   slice)
     top=wdec_slice_tb
@@ -14,15 +15,15 @@ case "$level" in
     bench=(tb/wdec_tb_pkg.sv tb/wdec_link_driver.sv tb/wdec_mac_model.sv tb/wdec_slice_tb.sv)
     runs=(
       "+test=workload"
-      "+test=latency"
+      "+test=latency +then=late_setup"
       "+test=backpressure +seed=1"
       "+test=backpressure +case=skewed +seed=2"
       "+test=backpressure +case=big_layer +seed=3"
-      "+test=layer_switch"
+      "+test=layer_switch +then=group_header"
       "+test=big_layer"
-      "+test=malformed"
-      "+test=skewed"
-      "+test=truncated"
+      "+test=malformed +then=code_order"
+      "+test=skewed +then=parity"
+      "+test=truncated +then=dry_lane"
       "+test=reset"
       "+test=credit"
     )
@@ -34,13 +35,13 @@ case "$level" in
     bench=(tb/wdec_tb_pkg.sv tb/wdec_stream_driver.sv tb/wdec_mac_model.sv tb/wdec_apb_master.sv tb/wdec_top_tb.sv)
     runs=(
       "+test=workload"
-      "+test=latency"
+      "+test=latency +then=conflict_free"
       "+test=backpressure +seed=1"
       "+test=layer_switch"
-      "+test=big_layer"
+      "+test=big_layer +then=conflicts"
       "+test=malformed"
-      "+test=skewed"
-      "+test=truncated"
+      "+test=skewed +then=codes"
+      "+test=truncated +then=short"
       "+test=core_reset"
       "+test=apb_reset"
       "+test=pll_reset"
