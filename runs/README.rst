@@ -490,3 +490,24 @@ the last column gives the paths, the cause and what followed.
      - 0
      - 163,109
      - *Release 1.4 pass*
+   * - slice-11 route
+     - slice
+     - slice-10's flow on the RTL of ``93863c1`` (the group fetch's drain
+       condition), whole sign-off (PASS)
+     - +9.7
+     - 0
+     - +11.4
+     - 9 tracks (3 after the repairs)
+     - 0
+     - 13,474
+     - *Release 1.5 pass*
+   * - top-18 route
+     - top
+     - top-17's flow on slice-11's views, whole sign-off (PASS)
+     - +30.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 163,109
+     - *Release 1.5 pass*

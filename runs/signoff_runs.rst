@@ -6,6 +6,116 @@ verdict line (times left out), the verdict, and the main figures. The full
 reports stay in the build folder. ``signoff.csv`` holds the main figures of
 both runs as ``signoff run --record`` wrote them.
 
+Slice, run slice-11
+-------------------
+
+``signoff run signoff/wdec_slice.toml -j 4 --record``, by ``make signoff`` in
+a clean clone of commit ``b00b984`` with the locked limits beside it, on the
+routed slice-11, laid out from the RTL of ``93863c1``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures: setup slack +17.03 ps (func, SS, inside lane 3's dequantizer
+adder), hold slack +11.26 ps (FF), core-clock port registers within 18.6 ps
+of their mean at SS, power 53.53 mW on the workload at TT (the SRAMs' share
+an estimate), static IR 0.378% (2.65 mV) on VSS and 0.350% on VDD fed at the
+top's via-stack positions, an estimate since the SRAMs have typical-only
+timing views. Mutants: 28 of 30 caught (1 more proved equivalent) and 20 of
+20 in control logic (1 more proved equivalent). The bench check's 15 items
+include the run ``test=layer_switch,then=group_header``.
+
+Top, run top-18
+---------------
+
+``signoff run signoff/wdec_top.toml -j 9 --record``, by ``make signoff`` in
+the same clone, on the routed top-18 with slice-11 as its macro::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed
+    PASS  lock         3 of 3 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         9 of 9 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wdec_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Figures: setup slack +36.8 ps (func, SS, ``s_axis_tuser[18]`` into
+``u_stream_input.beat_broadcast``; top-17 +28.8), hold slack +5.4 ps at FF in
+func and shift (a scan shift path inside link 3's FIFO; top-17 +7.9 and
++5.7), power 449.86 mW, static IR 1.14% on VDD, 1.79% on VSS and 0.43% on
+VDD_PLL, core-clock port registers within 10.4 ps of their mean at FF,
+mutants 29 of 30 and 19 of 20 in control logic (none proved equivalent;
+the control survivor is mutant 90, listed in the run record *Top mutant
+survivors*). The drc check ran on 336 of the die's 1680 windows and set
+aside 152,428 markers in 16 rules that stock blocks break too.
+
+Earlier runs
+------------
+
+The runs of release 1.4 (commit ``86bba8c``), of its first candidate
+(commit ``a152e1b``), of release 1.3 and before follow as recorded then.
+
 Slice, run slice-10
 -------------------
 
@@ -106,12 +216,6 @@ Figures: setup slack +28.8 ps (func, SS, ``s_axis_tdata[81]``; top-16
 within 11.0 ps of their mean at SS, mutants 29 of 30 and 20 of 20 in control
 logic. The drc check ran on 336 of the die's 1680 windows and set aside
 149,984 markers in 16 rules that stock blocks break too.
-
-Earlier runs
-------------
-
-The runs of the first release 1.4 candidate (commit ``a152e1b``), of release
-1.3 and before follow as recorded then.
 
 Slice, run slice-9
 ------------------

@@ -193,7 +193,8 @@ Survivors
        header loads ``remaining`` again
      - proved from a reset held for two cycles by the equivalence checker,
        against the netlist of the mutated copy. ``lane_remaining_reset.sed``
-       is undecided in the prover after 600 s
+       is undecided in the prover after 600 s. The sign-off's mutant check
+       proves it equivalent in release 1.5's run (slice-11)
    * - seed 1, 5
      - ``wdec_router.sv:100``, ``~is_header`` inverted in ``blocked``
      - a lane or group word stuck behind a dry lane is never dropped, so the

@@ -122,7 +122,8 @@ Survivors
      - nothing: ``hold`` is the codebook write, which comes only in the setup
        phase, when no index waits, so no tie is granted under it
      - no test and no proof (the argument needs the router and the whole
-       slice). Stays a survivor
+       slice). Stays a survivor; it survives the sign-off's control draw in
+       release 1.5's run (top-18)
    * - 1, 91 (control)
      - ``wdec_group_fetch.sv:175``, ``fifo_empty`` inverted in slice 1's
        ``group_coming``
