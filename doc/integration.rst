@@ -50,7 +50,7 @@ faces its own edge. The PLL sits at the east end of the spine.
        eastern slice column, centred in the spine's height, pins on its west
        side
 
-In run top-14 the south row lies at y = 5.130 to 87.210 um, the spine at
+In run top-18 the south row lies at y = 5.130 to 87.210 um, the spine at
 87.210 to 148.650 um and the north row at 148.650 to 230.730 um. The PLL's
 origin is at (634.986, 99.360) um, a multiple of 2.16 um in y, where its M4
 pins fall on M4 tracks.
@@ -89,7 +89,7 @@ both hold it.
 
 Bit i of ``psum_in`` and ``psum_out`` share one M7 track, so each bit runs
 straight across the die. The M7 tracks over the PLL and its halo carry no
-partial sum. Run top-11 placed 3863 pins.
+partial sum. Run top-18 places 3866 pins.
 
 Clocks
 ------
@@ -143,7 +143,7 @@ across both levels, with each slice's netlist and parasitics linked in. A
 positive offset means that the port sees the edge after its interface's
 registers do.
 
-Run top-14 gave these figures (ps):
+Run top-18 gave these figures (ps):
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +156,26 @@ Run top-14 gave these figures (ps):
      - FF aim
      - FF offset
    * - ``fabric_clk``
-     - 612.1
-     - 624.1
-     - -11.9
-     - 366.2
-     - 377.8
-     - -11.6
+     - 579.3
+     - 587.5
+     - -8.2
+     - 352.4
+     - 361.7
+     - -9.4
    * - ``mac_clk_south``
-     - 619.8
-     - 598.7
-     - +21.1
-     - 380.6
-     - 347.8
-     - +32.8
+     - 563.3
+     - 573.9
+     - -10.6
+     - 340.6
+     - 337.2
+     - +3.3
    * - ``mac_clk_north``
-     - 589.5
-     - 598.7
-     - -9.1
-     - 361.5
-     - 347.8
-     - +13.7
+     - 565.0
+     - 573.8
+     - -8.8
+     - 343.0
+     - 337.3
+     - +5.8
 
 Resets
 ------
@@ -257,8 +257,8 @@ nearest the mean arrival of that clock's registers, the reference that the
 sign-off's ``at_mean_arrival`` picks. The forwarded clock of each interface
 is aimed at the mean of that interface's port registers, and the flat clock
 check holds the port registers of one interface within 41 ps of their mean
-at SS and at FF (in run top-14 at most 28.3 ps at SS, on the stream
-registers, and 32.2 ps at FF, on ``wt2``).
+at SS and at FF (in run top-18 at most 20.0 ps at SS, on each weight bus,
+and 30.3 ps at FF, on ``wt3`` and ``wt7``).
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ The PLL runs from ``VDD_PLL`` at 0.7 V and draws 3 mA. ``VDD_PLL`` is a net
 of its own, from two bumps to the PLL's M8 supply pins, and is never joined to
 VDD. The PLL shares ``VSS`` with the core. The static drop on ``VDD_PLL`` is
 limited to 2% (14 mV), so the package and bump path must leave room for it;
-the sign-off reads 0.43% on run top-14.
+the sign-off reads 0.43% on run top-18.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ then starts as at power-up. Otherwise the PLL can start on shifted bits.
      - the reference-clock flops
      - ``scan_clk`` through the reference clock mux
 
-The lengths are those of the routed netlists of runs slice-7 and top-14, as
+The lengths are those of the routed netlists of runs slice-11 and top-18, as
 the scan shift check traces them (68,510 flops in all, 7637 a slice). The
 longest chain, 3095 flops, takes about 31 us to load at 100 MHz. The scan
 shift simulation on the same netlists passed every chain with no wrong bit.
@@ -581,7 +581,7 @@ passes no rising edge through them. Written by the open timer, the top's
 ``shift`` view had named ``u_clock_reset.u_lock_sync.first_stage``, which is
 clocked ahead of the core clock gate and trunk, as the reference of the core
 scan budgets. It now names a core register
-(``u_link_5.u_fifo.credits[1]`` on top-14, in both modes).
+(``u_link_5.u_station.spare_data[0][19]`` on top-18, in both modes).
 
 ``make views`` then checks the constraints of each level and mode in the
 router's timer (``VIEWS_TIMER``, OpenROAD where the tools' make include names
@@ -648,37 +648,34 @@ The sign-off times both levels on OpenRCX's extraction with every coupling
 capacitance taken to ground once, and no switching neighbour moves an edge.
 We read both levels again on their routed layouts with the couplings doubled
 for setup at SS, as for neighbours that switch against the net, and left out
-for hold at FF (``make slice-coupling``, ``make top-coupling``). From release
-1.4 each level's post-route repair reads its extraction that way too, and
-the top reads OpenROAD's extraction of its routed DEF, the sign-off's own,
-where it had read the router's, which gave the slice clock trunk 7% less
-capacitance.
+for hold at FF (``make slice-coupling``, ``make top-coupling``). Each
+level's post-route repair reads its extraction that way too, and the top
+reads OpenROAD's extraction of its routed DEF, the sign-off's own.
 
-- Slice (slice-10): every endpoint meets, setup +4.9 ps and hold +11.5 ps,
+- Slice (slice-11): every endpoint meets, setup +3.5 ps and hold +11.4 ps,
   in both modes. The slice keeps the router's noise cures.
-- Top (top-17): every endpoint meets, setup +6.4 ps (func) and +27.6 ps
-  (shift), hold +5.3 ps in both modes. The links, which release 1.3 missed
-  by up to 24.1 ps while their stations stood at the west end, keep
-  +78.5 ps now that each station stands at its slice's pins. The top runs
-  without the router's noise cures, and the router's own crosstalk terms
-  still fail it (setup -227.8 ps, hold -70.9 ps in func) on delays that the
-  extraction does not bear out.
+- Top (top-18): every endpoint meets, setup +15.0 ps (func) and +48.3 ps
+  (shift), hold +7.0 ps (func) and +5.1 ps (shift). The links keep
+  +71.8 ps of setup. The top runs without the router's noise cures, and the
+  router's own crosstalk terms still fail it (setup -181.6 ps, hold
+  -32.7 ps in func) on delays that the extraction does not bear out.
 - Top over the slices (``make top-slice-coupling``): the top extracted with
-  the slices' M5 and M6 wires beside its own. 1,027 top nets run over the
-  slices, 976 of them partial sums, and 25.6% of their capacitance couples
-  to slice wires, at most 43.5% of one net. Against the top alone on the
-  same extraction, the slices' wires cost at most 13.2 ps (partial sums,
-  which keep +43.1 ps) and turn no endpoint negative (top-17). The slices' own paths with
-  the top's wires as their neighbours were not read.
+  the slices' M5 and M6 wires beside its own. 1,021 top nets run over the
+  slices, 976 of them partial sums, and 26.0% of their capacitance couples
+  to slice wires, at most 43.8% of one net. Against the top alone on the
+  same extraction, the slices' wires cost at most 12.6 ps (partial sums,
+  which keep +50.3 ps) and turn no endpoint negative (top-18). The slices'
+  own paths with the top's wires as their neighbours were not read.
 
 That reading needs an extraction that lists couplings across layers by net
 pair, where the flow's extraction takes them to ground. Doubling those
-couplings as well fails the top alone by 24.4 ps of setup in func on
-top-17 (44 ends: stream input ports, paths inside T1, hops from T1 to T2
-and a status counter; top-16: 82.8 ps on 642 ends), and hold meets
-(+2.3 ps in func, +0.4 ps in shift; top-16: -7.0 and -8.8 ps). The integrator should time the spine's link stages
-and stream input with the chip's crosstalk analysis, which counts those
-couplings as it sees fit.
+couplings as well fails the top alone on top-18 by 28.2 ps of setup in func
+on 16 ends (hops from one beat flop of T1 to the FIFOs of links 1 to 4 and
+7, one hop from link 4's FIFO to its station, three stream input ports and
+one path inside T1), and by 0.1 ps of hold in func and 1.9 ps in shift on
+stream input ports (``s_axis_tdata[30]`` and ``[114]``). The integrator
+should time the spine's link stages and stream input with the chip's
+crosstalk analysis, which counts those couplings as it sees fit.
 
 What stays open
 ---------------

@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the weight-stream decoder as ``make signoff`` built and judged
+it from a clean clone of commit ``b00b984``: slice-11 and top-18 (see the
+run record *Release 1.5 pass*, section *Release run of b00b984*). Both
+levels say **SIGNOFF PASS**. Later commits change only documents, records,
+pictures, the figures file, the project's bench script and the pending
+row's figures.
+
+The release mends one fault of the slice's function. A layer header right
+behind a layer's last ``GROUP`` word no longer starts the next layer before
+that word's beats have left. The RTL is frozen at commit ``93863c1``, and
+both levels were laid out anew from it with the flow, constraints and limits
+of release 1.4. Release 1.4 (``86bba8c``) and the releases before it still
+build.
+
+What changed:
+
+- The slice's group fetch counts a ``GROUP`` word that stands in its
+  staging entries, still to be written to its page, as on its way, so the
+  header waits for it (specification, section *Group-parameter fetch*).
+- The slice bench gains the case ``group_header``, run behind
+  ``layer_switch`` as the slice's design file gives it. It fails on the old
+  group fetch (128 of 133 beats, ``TRUNCATED_LAYER`` set) and passes on the
+  new one.
+- The documents state the behaviour that they had left open: the
+  broadcast's ``s_axis_tready``, ``RUN``'s minimum time and a clear during
+  the start, the write addresses after reset, bits outside the register
+  fields, the slice's minimum reset, ``stat_beat``, the age of a counter
+  read and the counters while the core clock is stopped, the forwarded
+  clocks' cut last phase, ``MALFORMED_CODE`` in a short layer and leaving
+  test mode. ``core_rst_n_out`` has no outside budget; each consumer
+  releases its reset through its own synchronizer (integration notes,
+  section *Resets*).
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (slice-10, top-17)
+     - release 1.5 (slice-11, top-18)
+   * - slice verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - top verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - slice bench runs (``group_header`` behind ``layer_switch``)
+     - fails: 93 errors, 128 of 133 beats
+     - 12 of 12 pass
+   * - slice setup / hold (sign-off)
+     - +16.1 / +11.4 ps
+     - +17.0 / +11.3 ps
+   * - top setup / hold (sign-off)
+     - +28.8 / +7.9 ps (func), +5.7 ps (shift, FF)
+     - +36.8 / +5.4 ps (func and shift, FF)
+   * - flat setup at SS / hold at FF (own)
+     - +15.3 / +7.9 ps (func), +5.9 ps (shift)
+     - +15.3 / +5.4 ps (func and shift)
+   * - flat insertion (own)
+     - 615.7 ps
+     - 606.3 ps
+   * - coupling bound, slice / top: setup (func)
+     - +4.9 / +6.4 ps
+     - +3.5 / +15.0 ps
+   * - cells placed: slice / top of its own / design
+     - 36,561 / 35,299 / 327,787
+     - 36,706 / 35,491 / 329,139
+   * - slice global-route overflow: end / after repairs
+     - 12 / 2 tracks
+     - 9 / 3 tracks
+
 Release 1.4
 -----------
 

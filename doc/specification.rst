@@ -36,22 +36,19 @@ Levels and sizes
      - 34,000 of its own
      - 8 slices, PLL ``u_pll`` (cell ``npu_pll``)
 
-As placed at ``LANES`` = 4 (slice-10 and top-17, counted by ``make
-check-size`` without filler, tap, decap and edge cells), a slice holds 36,561
-cells, as planned, and the top 35,299 of its own: 16,991 logic cells, 7,442
-flip-flops, 328 clock-tree cells, 124 gates that repair rebuilt, 1,258
+As placed at ``LANES`` = 4 (slice-11 and top-18, counted by ``make
+check-size`` without filler, tap, decap and edge cells), a slice holds 36,706
+cells, as planned, and the top 35,491 of its own: 14,133 logic cells, 7,442
+flip-flops, 300 clock-tree cells, 3,186 gates that repair rebuilt, 1,257
 cells that the flow adds on purpose (the partial-sum repeaters, the scan
-trunks and the kept port buffers among them), 13 tie cells, one clock gate
-and 9,142 repair buffers. 4,911 buffers and inverters and 268 hold cells lie
+trunks and the kept port buffers among them), 15 tie cells, one clock gate
+and 9,157 repair buffers. 4,872 buffers and inverters and 266 hold cells lie
 on hops between the link stages (``make top-check-link-hops-routed``), which
-since release 1.4 span the spine, and the top holds 1,346 hold buffers in
-all (``make top-buffer-census``), 9 of them the shift mode's own. The top is
-7,299 cells over the 28,000 first planned. With eight slices the design holds
-327,787 cells as placed, 3.7% over the 316,000 first planned, within the 5%
-(331,800) that we allow the design, and 260,086 at synthesis. Release 1.1
-placed 55,812 top cells, of which 15,226 hold and 7,811 slew buffers, which
-the run record *Top-13, repair buffers by cause* traces to the router's
-repairs.
+span the spine, and the top holds 1,421 hold buffers in all (``make
+top-buffer-census``). The top is 7,491 cells over the 28,000 first planned.
+With eight slices the design holds 329,139 cells as placed, 4.2% over the
+316,000 first planned, within the 5% (331,800) that we allow the design, and
+261,774 at synthesis.
 
 The sizing parameter is ``LANES`` of ``wdec_slice``, 4 as planned, and 2 or 6
 accepted, because two lanes share a codebook copy. Six lanes do not meet the
@@ -112,19 +109,18 @@ reaches every FIFO through the broadcast words and the accept.
 As built
 ~~~~~~~~
 
-From release 1.4 each stage is a region of the top's placement, found by
-query from the stream pins, the slices' link pins and the spine's outline
+Each stage is a region of the top's placement, found by query from the
+stream pins, the slices' link pins and the spine's outline
 (``flow/top/stations.tcl``). T1 spans the spine's height at its west end,
 behind a strip for the stream pins' own buffers. T2 spans the spine's height
 from 279 to 347 um, midway between T1's west end and the east end of the
 farthest station. Each T3 stands under its slice's link pins on the slice's
 side of the spine. A region holds its stage's flops and the gates that serve
 that stage alone, and the regions are taken out once the cells are placed.
-The longest hop is 380.5 um (from a beat flop of T1 to link 7's FIFO); T2
-to the far stations takes up to 322.9 um and a station to its slice's pins
-up to 40.9 um (top-17, ``make top-check-link-hops-routed``). Up to release 1.3 the placer kept the
-FIFOs and the stations beside T1, and the hop from a station to slice 3 was
-up to 510.7 um (run record *Release 1.4 pass*).
+The longest hop is 381.1 um (from a beat flop of T1 to link 7's FIFO). T2
+to the far stations takes up to 316.5 um, a station to its slice's pins up
+to 40.8 um and back up to 43.0 um (top-18, ``make
+top-check-link-hops-routed``).
 
 A broadcast beat (eight ``CODEBOOK`` tags) is expanded at T2 onto all eight
 links, one vector a cycle. T1 can take one more beat into its skid entry, and
@@ -816,12 +812,10 @@ window on uniformly random indices, and the directed latency run prints
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``7da1f0d``, whose last change
-gave each edge interface that the core reset gates its own copy of the
-reset synchronizer's last stage, after the top's placement missed setup on
-the reset fan-out. Both levels have since been laid out to GDS from it and run
-through the whole sign-off. A later change to the RTL needs a reason from a report, a review or a
-failing test, and is made as an ECO on the frozen layout.
+The RTL of both levels is frozen at commit ``93863c1``, and both levels are
+laid out to GDS from it and run through the whole sign-off. A later change
+to the RTL needs a reason from a report, a review or a failing test, and is
+made as an ECO on the frozen layout or by a new layout of both levels.
 
 The outline gives these die areas, which join the sign-off limits as the
 goal on ``die_area_um2``:
@@ -836,8 +830,8 @@ goal on ``die_area_um2``:
    * - slice
      - 164.160 x 82.080
      - 13,474
-     - the cells and SRAMs at 60% utilization after repair (59.6% in the
-       routed slice)
+     - the cells and SRAMs at 60% utilization after repair (59.9% in the
+       routed slice-11)
    * - top
      - 691.200 x 235.980
      - 163,109

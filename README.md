@@ -11,66 +11,61 @@ and the clocking team's PLL. The design holds 48 SRAMs.
 
 ![routed top](runs/pictures/top_routed.png)
 
-Both levels are **signed off** at these sources, as **release 1.4**: `make
-signoff` in a clean clone of commit `86bba8c` built both levels to GDS, and
+Both levels are **signed off** at these sources, as **release 1.5**: `make
+signoff` in a clean clone of commit `b00b984` built both levels to GDS, and
 `signoff run signoff/wdec_slice.toml` says SIGNOFF PASS on the routed
-slice-10 (29 checks) and `signoff run signoff/wdec_top.toml` says SIGNOFF
-PASS on the routed top-17 (30 checks), both modes, SS, TT and FF. The same
+slice-11 (29 checks) and `signoff run signoff/wdec_top.toml` says SIGNOFF
+PASS on the routed top-18 (30 checks), both modes, SS, TT and FF. The same
 `make signoff` then ran the own checks, both levels' coupling readings, the
 top's reading beside the slices' wires, the drop with the slices' current at
 their stacks and the hand-off views, all of which pass. Later commits change
-only documents, records, pictures and the figures file. The figures below
-come from those runs, recorded in [runs/](runs/README.rst) and
-[runs/signoff.csv](runs/signoff.csv); see the release note in
-[doc/release.rst](doc/release.rst).
+only documents, records, pictures, the figures file, the bench script
+(`scripts/run_bench.sh`, outside the build) and the figures of the pending
+row. The figures below come from those runs, recorded in
+[runs/](runs/README.rst) and [runs/signoff.csv](runs/signoff.csv); see the
+release note in [doc/release.rst](doc/release.rst).
 
-Release 1.4 places the spine's link stages along the data flow, as the
-specification plans them: the stream input (T1) at the west end, the
-splitter with the links' FIFOs (T2) midway to the farthest slice and each
-link's edge station (T3) at its slice's pins, so that no hop of the link
-path is longer than the specification's 400 um (380.5 um, where the
-stations' hop into slices 3 and 7 was 510.7 um). It reads coupling on both
-levels and between them, and both levels' post-route repairs leave room for
-it. The flow now reads the routed layouts through OpenROAD's extraction of
-their DEF, as the sign-off does: the router's own extraction had given the
-slice clock trunk 7% less capacitance, and a first candidate (commit
-`a152e1b`, runs slice-9 and top-16) failed the top's sign-off on it by 2.4 ps
-of hold in shift (see [runs/release_1_4.rst](runs/release_1_4.rst)). No RTL
-changed. Releases 1.3 (commit `daec042`, runs slice-8 and top-15), 1.2
-(commit `b4d25ea`, runs slice-7 and top-14), 1.1 (commit `87f02aa`, runs
-slice-6 and top-13) and 1.0 (commit `9a094d7`, runs slice-5 and top-12)
-still build.
+Release 1.5 mends the slice's group fetch: a layer header right behind a
+layer's last `GROUP` word had started the next layer before that word's
+beats left, so they were lost and `TRUNCATED_LAYER` was set. A staged
+`GROUP` word that is still to be written now counts as on its way. The
+slice bench's new case `group_header` fails on the old RTL (128 of 133
+beats) and passes on the new. Both levels were laid out anew from the
+mended RTL with the flow of release 1.4 (see
+[runs/release_1_5.rst](runs/release_1_5.rst)); no ECO or metal patch was
+needed. Release 1.4 (commit `86bba8c`, runs slice-10 and top-17) and the
+releases before it still build.
 
-The RTL is frozen at commit `7da1f0d` (see the specification, section
+The RTL is frozen at commit `93863c1` (see the specification, section
 *RTL freeze*, for the die areas that the outline gives).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +16.1 ps (sign-off); top +28.8 ps (sign-off, slices by their views); flat across both levels +15.3 ps (own script) | slice-10, top-17 |
-| hold, every corner and mode | >= 0 | slice +11.4 ps (sign-off); top +7.9 ps in func and +5.7 ps in shift at FF (sign-off); flat at FF +7.9 ps in func and +5.9 ps in shift, +21.3 ps at SS (own script) | slice-10, top-17 |
+| core clock, setup at SS with 5% OCV | 820 ps, WNS >= 0 | slice +17.0 ps (sign-off); top +36.8 ps (sign-off, slices by their views); flat across both levels +15.3 ps (own script) | slice-11, top-18 |
+| hold, every corner and mode | >= 0 | slice +11.3 ps (sign-off); top +5.4 ps in func and in shift at FF (sign-off); flat at FF +5.4 ps in func and shift, +21.9 ps at SS (own script) | slice-11, top-18 |
 | weights per lane per cycle, uniform random indices | >= 7 | 7.482 (slice bench), 7.411 (top bench, lowest slice) | bench `+test=workload` |
 | latency, stream to weights at the top edge | <= 16 cycles | 15 | bench `+test=latency` |
-| longest hop of the link path | 400 um (specification, section *Spine*; the requirements' about 300 um along the spine) | 380.5 um routed (own script); 510.7 um in release 1.3 | top-17 |
-| coupling bound: couplings doubled for setup at SS, left out for hold at FF | every endpoint >= 0 (own reading) | slice +4.9 / +11.5 ps; top +6.4 / +5.3 ps (func), +27.6 / +5.3 ps (shift) | slice-10, top-17 |
-| partial sums, pin to pin | 180 ps | 123.1 ps at SS, 85.7 ps at FF, flat (own script) | top-17 |
-| insertion, PLL output to any core flop | <= 650 ps | 615.7 ps at SS, flat (own script) | top-17 |
-| port registers of one interface | within 5% of the period (41 ps) of their mean | 26.6 ps worst at SS (`wt2`, `wt3`, `wt6`, `wt7`), 30.8 ps worst at FF (`wt3`, `wt7`), flat (own script); every core-clock port register, chain ends among them, within 11.0 ps (sign-off) | top-17, slice-10 |
-| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk +8.2 / +1.9 ps, mac_clk_south -11.4 / +4.6 ps, mac_clk_north -6.1 / -5.8 ps at SS / FF, flat (own script) | top-17 |
-| slice utilization | 60% | 59.9% routed (own script) | slice-10 |
-| SLVT share | <= 35% of cells | slice 20.2%, top 14.5% (own script) | slice-10, top-17 |
-| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.65 mV, sign-off; estimate: typical-only SRAM timing) | slice-10 |
-| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.15%, VSS 1.80%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-17 |
-| static IR, top plus slice | 3% | VDD 2.16%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-17, slice-10 |
-| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-17 |
-| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-17 |
-| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.7 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-17 |
-| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-10, top-17 |
-| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-10, top-17 |
-| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,561 a slice and 35,299 top as placed (4,911 repeaters and 268 hold cells of the top on link hops), 327,787 with eight slices (3.7% over 316,000); 29,435 and 24,614 at synthesis (own script) | slice-10, top-17 |
+| longest hop of the link path | 400 um (specification, section *Spine*; the requirements' about 300 um along the spine) | 381.1 um routed (own script) | top-18 |
+| coupling bound: couplings doubled for setup at SS, left out for hold at FF | every endpoint >= 0 (own reading) | slice +3.5 / +11.4 ps; top +15.0 / +7.0 ps (func), +48.3 / +5.1 ps (shift) | slice-11, top-18 |
+| partial sums, pin to pin | 180 ps | 113.0 ps at SS, 77.3 ps at FF, flat (own script) | top-18 |
+| insertion, PLL output to any core flop | <= 650 ps | 606.3 ps at SS, flat (own script) | top-18 |
+| port registers of one interface | within 5% of the period (41 ps) of their mean | 20.0 ps worst at SS (each weight bus), 30.3 ps worst at FF (`wt3`, `wt7`), flat (own script); every core-clock port register, chain ends among them, within 18.6 ps (slice) and 10.4 ps (top) of the mean (sign-off) | top-18, slice-11 |
+| forwarded clocks against their interfaces' port registers | within 41 ps at SS and FF | fabric_clk -8.2 / -9.4 ps, mac_clk_south -10.6 / +3.3 ps, mac_clk_north -8.8 / +5.8 ps at SS / FF, flat (own script) | top-18 |
+| slice utilization | 60% | 59.9% routed (own script) | slice-11 |
+| SLVT share | <= 35% of cells | slice 19.2%, top 15.6% (own script) | slice-11, top-18 |
+| static IR, slice fed at the top's via stacks | 1% | 0.38% (2.65 mV, sign-off; estimate: typical-only SRAM timing) | slice-11 |
+| static IR, top, fed at the bumps | 2% on VDD and VSS | sign-off VDD 1.14%, VSS 1.79%; with each slice's current drawn at its via stacks as its own run feeds them, VDD 1.78%, VSS 1.68% (own script) | top-18 |
+| static IR, top plus slice | 3% | VDD 2.15%, VSS 2.06% at the worst stack (own script, the slice's own 0.38% added) | top-18, slice-11 |
+| PLL halo | no cell within 6 um, no routing over it below M8 | 0 cells within 6 um; no wire on M1 to M7 over the PLL but each pin's own net in its M4 access window (routed floorplan check) | top-18 |
+| PLL rail | VDD_PLL its own net from two bumps, never joined to VDD; 2% at 3 mA | VDD_PLL touches no VDD shape, one connected net from its 2 bumps to the PLL's 4 pin shapes (own script); drop 0.43% (sign-off) | top-18 |
+| PLL pin timing | clk_out at most 20 fF; 10 ps of jitter in the setup uncertainty; divider and enable change only in reset; lock synchronized | max_capacitance 20 fF in the SS, TT and FF views; routed load 2.6 fF (own script); the top's constraints hold the jitter in their 25 ps; the PLL model's assertion in every top bench run and the APB refusal test (`+test=apb`); crossings check passes (10 items) | top-18 |
+| layers | slice M1 to M6, top M1 to M7, M8 and M9 power | held by the floorplan check and the sign-off's routing check | slice-11, top-18 |
+| scan | 4 chains a slice, 36 at the top, one clock domain each | every chain shifts a pattern with no wrong bit on both routed netlists (own script) | slice-11, top-18 |
+| cells | 36,000 a slice, 28,000 top, about 316,000 | 36,706 a slice and 35,491 top as placed (4,872 repeaters and 266 hold cells of the top on link hops), 329,139 with eight slices (4.2% over 316,000); 29,646 and 24,614 at synthesis (own script) | slice-11, top-18 |
 | SRAMs | 48 | 48 | |
-| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-10, top-17 |
+| die | slice at 60%, top from the plan | slice 164.16 x 82.08 um (13,474 um2), top 691.20 x 235.98 um (163,109 um2), both within the locked goals | slice-11, top-18 |
 
 ## What is closed and what is open
 
@@ -78,27 +73,28 @@ Closed:
 - Specification, interface, review table and integration notes in
   [doc/](doc/); RTL freeze declared in the specification.
 - Reference model, cycle model and generated vectors; RTL of both levels;
-  testbenches of both levels (12 runs each, all passing; coverage and
-  mutants pass at both levels in the sign-off).
+  testbenches of both levels (12 runs each, all passing, the slice's case
+  `group_header` for a header right behind a layer's last `GROUP` word
+  among them; coverage and mutants pass at both levels in the sign-off).
 - Every surviving mutant of the sign-off's draw and of draws `--seed` 1, 2
   and 3 at both levels is answered, by a new directed case or check or with
   its reason, one row each in
   [runs/survivors_slice.rst](runs/survivors_slice.rst) and
   [runs/survivors_top.rst](runs/survivors_top.rst). Draw 1 in the release
-  1.4 runs: slice 28 of 30 and 19 of 20 in control logic, top 29 of 30 and
-  20 of 20. The proofs use the open prover, for
-  reasons that the survivor records give.
-- Slice: laid out to GDS, **SIGNOFF PASS** (slice-10, the layout of
-  slice-9: its post-route repair reads the extraction with the couplings
-  doubled for setup, which took its sign-off setup slack from +5.7 to
-  +16.1 ps).
+  1.5 runs: slice 28 of 30 and 20 of 20 in control logic, top 29 of 30 and
+  19 of 20 (control mutant 90, which the record argues changes nothing,
+  survives). The proofs use the open prover, for reasons that the survivor
+  records give.
+- Slice: laid out to GDS from the RTL of `93863c1`, **SIGNOFF PASS**
+  (slice-11, 29 checks); its post-route repair reads the extraction with the
+  couplings doubled for setup.
 - Top: floorplan, placement with the link stages along the data flow,
   designed clock trunk, forwarded clocks built against their interfaces,
   routing with no router violation and no global-route overflow, a
   post-route repair that balances the top's registers with the slices' and
   repairs setup (with the couplings doubled), hold (plainly and with them
   left out) and shift hold in rounds read at FF as the sign-off reads it,
-  GDS, and **SIGNOFF PASS** (top-17, 30 checks).
+  GDS, and **SIGNOFF PASS** (top-18, 30 checks).
 - Extraction: the routed and final layouts of both levels are extracted by
   OpenROAD from their DEF, as the sign-off's timing extracts them (the
   same SPEF line for line on top-16's DEF), and the top's repairs and
@@ -107,7 +103,7 @@ Closed:
   clock trunk 7% less capacitance, which hid top-16's hold miss in shift
   (+13.6 ps in the flow's reading, -2.4 ps in the sign-off's).
 - Link hops: every register-to-register hop of the link path within the
-  specification's 400 um (section *Spine*, *Longest hop*), 380.5 um at most
+  specification's 400 um (section *Spine*, *Longest hop*), 381.1 um at most
   on the routed top (`make top-check-link-hops`, placed in CI with a damaged
   case that must fail, routed in the own checks).
 - The top's repair buffers, traced to their causes in
@@ -119,11 +115,9 @@ Closed:
   326,189, with every timing, clock and drop figure still met (see
   [runs/release_1_2.rst](runs/release_1_2.rst)).
 - Port-register spread within 41 ps at FF as well as SS, held by the flat
-  clock check; the top's clock balance keeps the top's registers ahead of
-  the slices' at SS (14.0 ps on top-17), since at FF the slices next to the
-  trunk's root come earlier against them (top-17's trial P17, with the
-  top's registers 7.4 ps after the slices', spread `wt3` and `wt7` by
-  42.5 ps at FF).
+  clock check (top-18: 20.0 ps at SS, 30.3 ps at FF); the top's clock
+  balance keeps the top's registers ahead of the slices' at SS, since at FF
+  the slices next to the trunk's root come earlier against them.
 - The power grid of the top meets the drop limits in the sign-off's own run
   and with the slices' current drawn at their stacks (own script). Its edge
   bands now hold a ground strap and a 0.4 um VDD strap each, in place of the
@@ -140,8 +134,8 @@ Closed:
   and FF, netlist, SPEF per corner and SDC per mode. The SDC names each port
   budget's reference register, and `make views` reads each SDC alone on the
   views' netlist and parasitics and compares every port group's worst setup
-  and hold slack with the project's constraints (0.00 ps apart on top-17
-  and slice-10, within 1 ps required); it fails on the SDC that release 1.0
+  and hold slack with the project's constraints (0.00 ps apart on top-18
+  and slice-11, within 1 ps required); it fails on the SDC that release 1.0
   wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
@@ -150,33 +144,37 @@ Closed:
 
 Open (the slice's overflow row stands in [signoff/pending](signoff/pending)
 with its figures, the others here and in the records):
-- Global routing leaves 12 tracks over the adjusted capacity in the slice (2
+- Global routing leaves 9 tracks over the adjusted capacity in the slice (3
   after the repairs at global route), all on edges with free tracks;
-  detailed routing ends with no violation. The top's global route now ends
-  with none.
+  detailed routing ends with no violation. The top's global route ends with
+  none.
 - Coupling. The sign-off counts coupling capacitance as grounded load and
   no crosstalk delay. Both levels meet a bound from their extraction, the
-  couplings doubled for setup and left out for hold (slice +4.9 / +11.5 ps,
-  top +6.4 / +5.3 ps), and the slices' own wires under the top cost the top
-  at most 13.2 ps (`make top-slice-coupling`). An extraction that lists
+  couplings doubled for setup and left out for hold (slice +3.5 / +11.4 ps,
+  top +15.0 / +7.0 ps), and the slices' own wires under the top cost the top
+  at most 12.6 ps (`make top-slice-coupling`). An extraction that lists
   couplings across layers, which the flow's extraction takes to ground,
-  fails the top by 24.4 ps of setup when those are doubled too (44 ends:
-  stream input ports, paths inside T1, hops from T1 to T2 and a status
-  counter; top-16: 82.8 ps on 642 ends), and the router's own crosstalk terms fail it in every group
-  (integration notes, section *Coupling*;
-  [runs/release_1_4.rst](runs/release_1_4.rst)).
-- The top holds 35,299 cells of its own, 1,446 more than release 1.3 and
-  7,299 over the first plan's 28,000: the link path's 4,911 repeaters and
-  268 hold cells, now that its stages span the spine, the ports' buffers,
-  the partial-sum repeaters and 1,346 hold buffers. The design's 327,787
-  cells stay within 5% of the 316,000 planned.
+  fails the top when those are doubled too: by 28.2 ps of setup on 16 ends
+  (hops from T1 to five links' FIFOs and one to a station, stream input
+  ports, a path inside T1) and by up to 1.9 ps of hold on two stream input
+  ports. The router's own crosstalk terms fail it too (integration notes,
+  section *Coupling*; [runs/release_1_5.rst](runs/release_1_5.rst)).
+- The top holds 35,491 cells of its own, 7,491 over the first plan's
+  28,000: the link path's 4,872 repeaters and 266 hold cells, since its
+  stages span the spine, the ports' buffers, the partial-sum repeaters and
+  1,421 hold buffers. The design's 329,139 cells stay within 5% of the
+  316,000 planned.
 - The slice's own post-route repair still reads the router's extraction;
-  its sign-off, on OpenROAD's, passes with +16.1 ps of setup and +11.4 ps of
+  its sign-off, on OpenROAD's, passes with +17.0 ps of setup and +11.3 ps of
   hold.
+- The slice's drain condition was read for other words that leave the link
+  input unseen by inspection only; no proof of it was run. No top bench
+  case sends a header right behind a layer's last `GROUP` word to a drained
+  slice.
 - Mutant survivors that no short test reaches or that are argued to change
   no output without a finished proof, listed with their reasons in the
-  survivor records (among them one control survivor of the top's `--seed 1`
-  draw with no test found).
+  survivor records (among them control mutant 90 of the top's sign-off draw
+  and one control survivor of its `--seed 1` draw, with no test found).
 - At one beat per group the slice gives 6.4 weights per lane per cycle,
   bound by the link and the single-port group page; the requirement's rate
   is met for groups of two beats or more.
