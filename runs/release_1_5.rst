@@ -96,6 +96,9 @@ checks, both levels' coupling readings, the top's reading beside the slices'
 wires, the drop with the slices' current at their stacks and its damaged
 case, and the hand-off views with their damaged cases ran after the sign-off
 in the same ``make signoff``, which took 64 minutes and ended with status 0.
+``.ci/run`` in a clean clone of ``9aa1353`` (the release commit with the
+bench script's run list) with an empty HOME passed every step in 934 s,
+the package install included.
 
 .. list-table::
    :header-rows: 1

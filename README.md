@@ -33,7 +33,9 @@ slice bench's new case `group_header` fails on the old RTL (128 of 133
 beats) and passes on the new. Both levels were laid out anew from the
 mended RTL with the flow of release 1.4 (see
 [runs/release_1_5.rst](runs/release_1_5.rst)); no ECO or metal patch was
-needed. Release 1.4 (commit `86bba8c`, runs slice-10 and top-17) and the
+needed. `make check-metal-only`, which showed at commit `daec042` that
+release 1.3's slice differs from release 1.2's only by its M4 bars, stays in
+the tree outside the build and CI. Release 1.4 (commit `86bba8c`, runs slice-10 and top-17) and the
 releases before it still build.
 
 The RTL is frozen at commit `93863c1` (see the specification, section
@@ -139,8 +141,8 @@ Closed:
   wrote.
   See the integration notes, section *Hand-off views*, for their limits.
 - CI runs both levels from synthesis to GDS with every check above in about
-  22 minutes (a clean-clone run of commit `86bba8c` with an empty HOME,
-  beside the release run).
+  16 minutes (`.ci/run` in a clean clone of commit `9aa1353` with an empty
+  HOME, 934 s with the package install, after the release run).
 
 Open (the slice's overflow row stands in [signoff/pending](signoff/pending)
 with its figures, the others here and in the records):
@@ -199,7 +201,7 @@ placement, grid, routing and rebuilt checks on each final layout, equivalence
 of each final netlist with the RTL, the project's own checks (`make
 own-checks`), and the slice's hand-off constraint check with its damaged
 case (`make views-check-slice views-check-slice-damaged`). Each job runs at its own pinned thread count and writes its log
-to `build/ci/`; a clean clone of commit `86bba8c` took 22 minutes.
+to `build/ci/`; a clean clone of commit `9aa1353` took 16 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 whole sign-off on the slice while the top is laid out and then on the top
